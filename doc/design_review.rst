@@ -1,0 +1,109 @@
+============================
+Flurries-CDU design review
+============================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it step by step and recomputing its budgets.
+Findings R1 to R11 come from that review, and S1 to S5 from a second reading
+of the plan. The plan was fixed for each finding, and the table gives the
+test or run that covers each fix. Bench runs and case names are those of the
+top-level testbench, and the protocol and pipeline models are described in
+*Flurries-CDU protocol models*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Thread 1 (ts 5) misses on X and thread 0 (ts 1) joins the entry, so the L2 request carries ts 5. Remote R (ts 3), which wrote X, nacks it, and thread 1 has no possible-cycle flag, so the miss backs off for ever. R then requests Y, which thread 0 wrote, and is nacked because thread 0 is older. No flag is set on either side and the two wait on each other.
+     - high
+     - Each entry has a waiter bit per thread and carries the oldest transactional waiter's timestamp from its next issue. A nack applies the abort rules to every transactional waiter. A thread whose transaction ends leaves its entries.
+     - Protocol model (two cores, two lines, two threads on one core). Bench run directed, case r1_merged_miss.
+   * - R2
+     - An older thread's 48 misses are backing off, and its next miss waits at the head of bank 0's channel. The other thread's transactional hit waits behind it, outside the bypass, so an older core's snoop to that line is acked without seeing the mark. The three parties then wait on each other with no flag set.
+     - high
+     - Requests never wait on the MSHR. Four entries are kept for each thread, and a miss that finds no usable entry is refused at once and replayed by the core. A commit or abort reaches the resolver only after the thread's earlier marks.
+     - Bench run directed, case r2_full_mshr, and bench run mshr. Pipeline model with a full MSHR.
+   * - R3
+     - A commit is accepted in the cycle in which an older requester's conflicting snoop is decided, but reaches the resolver one cycle later. The thread is aborted after the core has handed over the commit, so the requester reads the old X while the thread commits its X.
+     - high
+     - Every command takes effect in a fixed resolve cycle, and a snoop decided in that cycle or earlier goes first. Every commit is answered committed or aborted with a cause. Each transaction has a number, so a late abort never reaches the next transaction.
+     - Bench run directed, case r3_commit_vs_snoop, and bench run ordering at every offset from three cycles before to three after. Pipeline model.
+   * - R4
+     - A thread commits, begins again with ts 2000 and store-marks X while an older requester's (ts 1500) write snoop to X is in flight. S2 compared the requester with the old ts 1000, so S4 nacks an older requester and sets no flag.
+     - medium
+     - Begin is ordered like the other commands. S2 also compares with the timestamps of begins not yet resolved, and S4 selects the result of the transaction open in its cycle.
+     - Bench run directed, case r4_begin_vs_snoop, and bench run ordering.
+   * - R5
+     - A read snoop meets an outstanding transactional load miss to the same line and is treated as a conflict, so read sharing leads to nacks or aborts.
+     - medium
+     - Each entry records loads and stores for each thread, and the directory's rule applies. A read snoop conflicts only with a store miss.
+     - Bench run directed, case r5_read_sharing.
+   * - R6
+     - A mark with ``new`` set replaces line Y in a way while a snoop for Y is in flight. The macro returns the old tag Y, but the bits read one cycle later already hold the new mark, so the marking thread is charged with a conflict on a line it never touched.
+     - medium
+     - The set's bits are captured at the edge of the macro read, and the mark bypass matches set and way, so a rewritten way cancels the macro's hit on the old line.
+     - Bench run directed, case r6_replacing_mark, and bench run ordering at each offset. Pipeline model.
+   * - R7
+     - Snoops accepted in the first two cycles after ``rst_mesh_n`` rises meet a pipeline still held in reset by the synchronizer and are never answered, although the channel cannot stall and the mesh expects a response.
+     - high
+     - The snoop channels get ready outputs driven from flops, low until the pipeline can answer, and the mesh stop sends snoops only while they are high. Snoops in flight at the start of a reset get no response, as specified.
+     - Bench run directed, case r7_first_snoop_after_reset, and bench run reset_mesh.
+   * - R8
+     - A mesh reset is held with 48 misses outstanding. A grant for entry 0 arrives after the reset, when entry 0 holds a new miss to another line, which is then reported filled. Live transactions lose their bits without notice and can commit untracked.
+     - medium
+     - The mesh reset also clears this core's requests at the L2 slice. After the reset each thread is reported aborted with cause reset.
+     - Bench run directed, case r8_reset_with_misses.
+   * - R9
+     - The signed compare is not a total order. Timestamps 0x00000000, 0x55555555 and 0xAAAAAAAA each look older than the next round the ring, each core nacks only what it sees as younger, and all three back off for ever. At a difference of exactly 2^31 both sides see the other as older.
+     - medium
+     - A local transaction aborts (cause age) when a requester or nacker is 2^30 or more ahead of it. A difference of 2^31 is broken by core ID, like equal timestamps.
+     - Bench run directed, case r9_wraparound.
+   * - R10
+     - One ICGx1 gives 246 ps of rise transition into 28 fF at TT and 399 ps at SS, and a macro write clock pin alone is 25 fF, against the 60 ps clock slew limit and the macro's own 227 ps. A row of 24 flops gives about 125 ps and an MSHR entry about 450 ps.
+     - high
+     - Each gated net gets a buffered subtree of its own and each macro clock pin a leaf buffer, whose delay is counted in the write port's hold budget. The tree is built to the limit at the slow corner.
+     - The project's clock slew script at every corner and mode on the final layout. Sign-off clocks and electrical checks.
+   * - R11
+     - The outline was to be derived from the first synthesis at 48 entries (about 37,000 cells by estimate). The sizing rule then raises ``MSHR_ENTRIES`` toward 64, which adds about 1,040 um2, so starting utilization rises to about 57% and the middle region overfills.
+     - medium
+     - The outline follows the synthesis at the final ``MSHR_ENTRIES``, scan cells included, and the regions are resized from each unit's area. The sizing rule stays, since 32 to 64 entries is the specification's range. The spare east region was dropped, and the south band keeps free sites along the revised L2 route instead.
+     - Cell count of the first synthesis in the runs table. Utilization check on the placed design.
+   * - S1
+     - A write snoop for X, unmarked, is acked, and a transactional load of X hits in the L1 just after it, too late for the snoop to see the mark. The remote writer commits X and Y, and the local thread reads the old X and the new Y and commits. No further snoop for X comes.
+     - high
+     - The L1 stops hitting on a line in a conflicting mode within 8 cycles of an acked snoop, and a transactional hit inside that window that conflicts with such a snoop aborts its thread (cause conflict).
+     - Bench run directed, case c1_passed_snoop.
+   * - S2
+     - One thread's load miss is issued as a load, and the other thread's store to the line joins it. The read-only grant completes the store, so no store request is ever sent and a remote reader of X gets no write snoop.
+     - high
+     - A shared grant completes only the waiters without a store. An entry with a store waiter stays and is reissued as a store.
+     - Bench run directed, case c2_store_joins_load, and bench run mshr. Protocol model.
+   * - S3
+     - Plain misses go through the age rules with a meaningless timestamp. With ts 0 sent for plain requests, a local transaction at 0xB0000000 aborts by age without any conflict, and a conflicting plain store is nacked or wins depending on the timestamps. A plain store to the other thread's read set has no defined outcome, because only one transaction exists.
+     - medium
+     - The snoop type and the L2 request mark plain accesses. A plain snoop aborts every conflicting transaction, is acked and ignores timestamps. A plain local access aborts the other thread's conflicting transaction (cause local).
+     - Bench run directed, case c3_plain_access. Protocol model.
+   * - S4
+     - All entries wait on the L2 while both channels send a miss every cycle and the core holds its notification ready low. Refusals overflow the skid buffer and are lost, or the request channels stall and hold back marks. One notification channel also cannot carry two refusals in one cycle.
+     - high
+     - Each bank has a refusal output without ready, at a fixed latency after the request, and the core must accept each refusal.
+     - Bench run directed, case c4_refusal_burst, and bench run mshr.
+   * - S5
+     - A snoop is accepted one cycle before this block's mesh reset and gets no response, and nothing makes the mesh stop resend it, so the remote requester waits for ever. A local plain load miss is cleared by the same reset, and the reset notification does not tell the core to replay it.
+     - high
+     - The mesh stop resends each unanswered snoop once the ready outputs rise. The core replays all outstanding misses, transactional or not, on a notification with cause reset.
+     - Bench run directed, case c5_reset_resend.
+
+Three points were noted without a fault. The kit's behavioural model of the
+macro does not compile and ORs each write into the old word, so the project
+writes its own. The depth of the mark bypass follows from the mark path's
+latency to the macro write port and is stated in *Flurries-CDU
+specification*, section Bypasses. When both banks act on one thread in one
+cycle, the outcome is stated in *Flurries-CDU interface*, section Both banks
+updating one thread.

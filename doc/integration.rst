@@ -1,0 +1,151 @@
+==================================
+Flurries-CDU integration notes
+==================================
+
+Flurries-CDU sits between the core's load-store unit on its north edge and
+the L2 slice and mesh stop on its south edge. It is correct only when its
+neighbours keep the rules below. Port encodings, the timing of effects and
+the reset behaviour are specified in *Flurries-CDU interface*, and the
+sections named here are sections of that document.
+
+The core
+========
+
+The core (its L1 and transaction control) must do the following.
+
+* Send each transactional access and each L1 miss as a request on the
+  channel of the line's bank, with the L1 way of the line. The block does not
+  compare tags on the core's requests and takes a live directory entry to
+  hold the line that the core names for its way, so a request with ``new``
+  clear and a plain request must name the way that holds the line.
+* Set ``new`` on the first mark of a line since the L1 placed it in its way,
+  and clear it on every later mark of that line.
+* Stop hitting on a line in a conflicting mode within 8 cycles after an
+  acked snoop to it. For a snoop accepted in cycle c, no transactional hit to
+  its line that conflicts with it may be accepted after cycle c+8. Any hit
+  conflicts with a write-type snoop, and a store hit with a read-type snoop.
+  A conflicting hit inside the window aborts its transaction (section Passed
+  snoops).
+* Accept a refusal on ``core_refuseB_*`` in any cycle, because those
+  outputs have no ready, and replay the refused miss later. The replay may
+  carry the same fields or be a plain miss. Its ``new`` follows the rule
+  above, so a repeated mark carries ``new`` clear and does no harm.
+* Replay every outstanding miss, transactional or not, on a notification
+  with cause reset, because the mesh reset forgets them.
+* End each transaction with a commit or an abort command, including one
+  that was already aborted, and read the answer. A commit can be answered
+  committed 0.
+* Send a begin so that it is accepted at least one cycle before the
+  transaction's first request.
+  A request and a command accepted in the same cycle are applied request
+  first, so a request in the cycle of its begin still belongs to the state
+  before it. A commit may share its cycle with the transaction's last
+  request.
+
+The mesh stop
+=============
+
+* Send snoops on channel N only while ``snpN_ready`` is high, with address
+  bit 0 equal to N. The block never stalls a channel once its ready is high,
+  and answers each snoop five cycles after it is accepted.
+* Mark a snoop plain (type bit 1) when the request that caused it is not
+  transactional, and send the requester's timestamp and core ID with a
+  transactional snoop.
+* After a mesh reset of this block, resend each snoop that got no response,
+  once ``snpN_ready`` rises again.
+
+The L2 slice
+============
+
+* Clear this core's outstanding requests when ``rst_mesh_n`` is asserted, so
+  no fill arrives for an entry that was allocated before the reset.
+* Answer each request with one fill message that names the request's entry.
+  A grant is shared (read permission) or exclusive (write permission). A
+  request with its store bit set needs an exclusive grant to complete its
+  stores, and a shared grant to it is reissued as a store.
+* Send a nack with the nacker's timestamp and core ID, so that the block can
+  apply its age rules.
+
+The formats are in sections L2 request format and L2 fill format.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Signal
+     - At the boundary
+   * - ``clk_mesh``
+     - 933.3 MHz, from the mesh clock, in function. 100 MHz in scan shift.
+   * - ``clk_fabric``
+     - 250 MHz, asynchronous to ``clk_mesh``, in function. 100 MHz in scan shift.
+   * - ``rst_mesh_n``
+     - Active low, asynchronous at the pin. Shared with the L2 slice's clearing of this core's requests.
+   * - ``rst_fabric_n``
+     - Active low, asynchronous at the pin.
+   * - ``scan_en``
+     - 0 in function, held at 1 in scan shift.
+   * - ``strap_core_id``
+     - Static. Timed as a ``clk_mesh`` input.
+
+Both clocks must run while either reset is asserted. The minimum lengths are
+in section Resets. The two resets are independent, and either can be
+asserted alone.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - North
+     - ``core_*``. Bank 0 requests over bank 0 (west of centre), bank 1 requests over bank 1 (east of centre), commands and notifications over the centre.
+   * - South
+     - ``snp0_*`` and ``snp1_*`` on the central half, ``snp0_*`` to the west. ``l2_*`` on the western quarter, or on the eastern quarter in the same order in the revised floorplan.
+   * - West
+     - ``ahb_*``, ``clk_*``, ``rst_*``, ``scan_*``, ``strap_core_id``.
+
+Each snoop, core and L2 port has its register beside its pin. The wire
+outside the block may take 45% of the mesh period on the snoop ports (55% in
+the revised floorplan), 45% on the L2 ports, 40% on the core ports, and 50%
+of the fabric period on the AHB-Lite ports.
+
+Power
+=====
+
+The block's power mesh is on M8 and M9. The chip must connect each rail at
+bump sites on the block's M9 straps about 50 um apart. The block's static IR
+drop is within 3% per rail, measured from those sites at 1.2 mW per macro.
+That is its share of the chip's budget, and the drop above the bump sites
+adds to it.
+
+Hand-off views
+==============
+
+Both revisions (the frozen floorplan and the revision with the L2 bus on the
+eastern quarter) are delivered with the views below. The Makefile builds them
+from the routed databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - The block's layout, merged with the kit's cell layouts. The kit has no layout of fakeregfile_32x46, so the macros are held as references only.
+   * - LEF
+     - Abstract for the top level, with the outline, the pins and the obstructions.
+   * - Liberty
+     - Timing model of the block's ports at the slow and the fast corner.
+   * - Netlist
+     - Final Verilog netlist, with the macros as instances.
+   * - SPEF
+     - Parasitics extracted from the final layout, at the slow and the fast corner.
+   * - SDC
+     - The block's constraints, for function and for scan shift.

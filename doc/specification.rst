@@ -1,0 +1,372 @@
+=============================
+Flurries-CDU specification
+=============================
+
+Flurries-CDU is the transactional-memory conflict detection unit of a server
+core's L1 miss handler. It serves one core with two SMT threads, and the die
+carries one per core. The block takes two snoop lookups per cycle from the
+mesh stop without stalling, one core mark per bank per cycle, and holds up to
+``MSHR_ENTRIES`` outstanding misses to the L2 slice. It is built in ASAP7 as
+one flat block of about 50,000 cells and twelve fakeregfile_32x46 macros,
+timed at the SS corner (0.63 V, 100 C) with 5% OCV, and for hold also at FF.
+
+A snoop that conflicts with a thread's transaction is resolved by age. A
+younger requester is nacked, and an older one aborts the local transaction.
+A thread that nacks an older requester sets its possible-cycle flag, and a
+nack from an older transaction while the flag is set aborts it, which breaks
+deadlock. Misses of the core that are nacked back off and retry.
+
+The block lies in a long strip between the core's load-store unit (north) and
+its L2 slice and mesh stop (south). What is seen at its ports and registers is
+specified in *Flurries-CDU interface*, which this document does not repeat.
+
+Units
+=====
+
+The RTL is under ``rtl/``, one module per file. SRAMs, clock gates and
+synchronizers are used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Unit
+     - Module and file
+     - Contents
+   * - Top
+     - ``cdu`` (``cdu.sv``)
+     - Instances and the scan ports.
+   * - Directory bank, two instances (``u_bank0``, ``u_bank1``)
+     - ``cdu_dir_bank`` (``cdu_dir_bank.sv``)
+     - Six macro wrappers (``u_way0`` to ``u_way5``), the 32 x 6 x 4 array of read and write bit flops, snoop stages S2 and S3, the mark write path and the mark bypass.
+   * - MSHR (``u_mshr``)
+     - ``cdu_mshr`` (``cdu_mshr.sv``), with ``cdu_mshr_entry``, ``cdu_mshr_arbiter`` and ``cdu_mshr_note_queue``
+     - ``MSHR_ENTRIES`` entries, four compare ports (two snoops, two core requests), two allocations per cycle with the per-thread reservation, the issue arbiter, fill handling and backoff.
+   * - Conflict resolver (``u_resolver``)
+     - ``cdu_resolver`` (``cdu_resolver.sv``)
+     - Thread state, the S4 decision for both banks, the passed-snoop history, notifications and command handling.
+   * - Age compare
+     - ``cdu_age_compare`` (``cdu_age_compare.sv``)
+     - Wraparound-safe timestamp compare with the core ID as tie break.
+   * - Core interface (``u_core_if``)
+     - ``cdu_core_if`` (``cdu_core_if.sv``)
+     - Pin registers and skid buffers of the request, refusal, command, notification and fill ports.
+   * - L2 interface (``u_l2_if``)
+     - ``cdu_l2_if`` (``cdu_l2_if.sv``)
+     - Request and fill skid buffers.
+   * - Snoop interface (``u_snoop_if``)
+     - ``cdu_snoop_if`` (``cdu_snoop_if.sv``)
+     - S1 input registers and S5 response registers of both channels.
+   * - Registers (``u_regs``)
+     - ``cdu_regs`` (``cdu_regs.sv``)
+     - Control, backoff, counters and status, in the mesh domain.
+   * - AHB-Lite slave (``u_ahb``)
+     - ``cdu_ahb_slave`` (``cdu_ahb_slave.sv``)
+     - Fabric-domain bus state machine and holding registers.
+   * - Crossing (``u_cdc``, ``u_rst_mesh``, ``u_rst_fabric``)
+     - ``cdu_cdc_handshake``, ``cdu_sync``, ``cdu_reset_sync``
+     - Four-phase request and acknowledge handshake with one access in flight, two-flop synchronizers, reset synchronizers.
+   * - Wrappers
+     - ``cdu_sram_32x46``, ``cdu_clock_gate``
+     - The macro (``u_macro``), and the kit's ICGx1_ASAP7_75t_R with its test enable on ``scan_en``.
+
+The hardest paths run through ``cdu_dir_bank``, ``cdu_mshr`` and
+``cdu_resolver``.
+
+Directory
+=========
+
+The directory has two banks of six ways by 32 sets, with one macro per way. A
+macro word holds the tag (line address bits 39:6) in bits 33:0 and its even
+parity in bit 34, so a word is bad when the XOR of bits 34:0 is 1. Bits 45:35
+are written as zero and never read. The write mask is tied high, so a
+write replaces the whole word. The tag in a macro is not cleared.
+
+The read and write bits of both threads (four bits for each of the 384
+entries) are flops, so a commit or abort clears a thread's bits in one cycle.
+An entry is live while any of its bits is set. Because a mark carries its L1
+way, it writes the directory without a lookup, and the macros' read ports
+serve the snoops alone.
+
+The kit's behavioural model of fakeregfile_32x46 does not compile and ORs
+each write into the old word. The project therefore uses its own model
+(``model/fakeregfile_32x46.v``), in which a write replaces the whole word and
+a read and a write of one word at one edge return the old word.
+
+Snoop pipeline
+==============
+
+Each bank takes one snoop per cycle and never stalls. A snoop at the pins in
+cycle c passes the stages below and its response is at the pins in cycle c+5,
+which meets the mesh protocol's limit of five cycles with no cycle to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S1
+     - c
+     - Input registers beside the south pins load the snoop.
+   * - S2
+     - c+1
+     - The set address goes to the read ports of the bank's six macros, which capture it at the edge that ends the cycle, and the set's read and write bits are captured at the same edge. The line address fans out to every MSHR entry, one compare per entry and channel. The requester's timestamp is compared with both threads' timestamps and with those of begins accepted but not yet resolved.
+   * - S3
+     - c+2
+     - Six 34-bit tag compares with parity, done beside each macro pair, merge into one hit vector. The read and write bits of the hit way are selected. MSHR hits are reduced to load and store conflict bits for each thread.
+   * - S4
+     - c+3
+     - The resolver applies the bypasses, selects the age result that belongs to each thread's open transaction, decides both banks' snoops and updates the thread state together with the requests, commands and nacks of the cycle. This loop is not pipelined.
+   * - S5
+     - c+4
+     - The decision travels to the response registers beside the south pins.
+
+Bypasses
+--------
+
+The macros are written and the bits set at the edge that ends a mark's
+resolve cycle. A snoop's S2 capture therefore misses the marks of requests
+accepted in cycles c-2, c-1 and c, and the bypass holds these three marks for
+each bank. It matches set and way, so a mark with ``new`` set both adds its
+line to the way and cancels the macro's hit on the old line. The MSHR compare
+has the same window for allocations and joins.
+
+Bits captured in S2 belong to the transaction that was open at the capture.
+S4 counts them only while that transaction is still the thread's open one, so
+a commit, abort or begin resolved between capture and S4 masks them.
+
+The passed-snoop rule needs the line and type of each bank's acked snoops of
+the last eight resolve cycles. The resolver keeps them in a history of eight
+entries per bank, against which each transactional hit is compared in step 1
+of its resolve cycle.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die has an aspect ratio of 6 to 1, and its core, inside a margin m of
+1.08 um (four rows), holds the cells and macros at 50% starting utilization.
+The twelve macros take 12 x 6.08 um x 16.8 um = 1,225.7 um2. With A_cells the
+cell area of the synthesis at the final ``MSHR_ENTRIES``, scan cells
+included, the die width W and height H follow from::
+
+   A_core = (A_cells + 1225.7 um2) / 0.50
+   A_core = (W - 2m) * (W / 6 - 2m)
+   H      = W / 6
+
+The figures are set at RTL freeze from the synthesis at the final
+``MSHR_ENTRIES``.
+
+Regions and bands
+-----------------
+
+The strip is split into regions from west to east and into a north, a centre
+and a south band. The region widths below are starting figures, and each is
+resized from the synthesized area of its units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region, west to east
+     - Contents
+   * - 0 to 8%
+     - AHB-Lite slave, crossing, registers and counters, beside the west pins.
+   * - 8 to 33%
+     - Bank 0. Six macros in the centre band, and the bank's request registers in the north band.
+   * - 33 to 67%
+     - MSHR entries in all three bands, the resolver at the centre, and the snoop and L2 interface registers in the south band.
+   * - 67 to 100%
+     - Bank 1, laid out as bank 0.
+
+The six macros of a bank stand in the centre band as three mirrored pairs.
+The LEF puts all signal pins of the macro on its west edge in M4, so the
+west macro of each pair is placed MY and the east one R0, and the pins of the
+pair face a shared channel of about 10 um. The channel holds the pair's tag
+compares and the hold buffers of the macro inputs. A bank's row is therefore
+3 x (2 x 6.08 um + 10 um) = 66.5 um, about 70 um with clearance. Macros stay
+upright (R0 and MY only).
+
+The L2 interface registers sit near the middle of the south band, so the L2
+pins are about three eighths of the width away from them in both revisions.
+The south band keeps free sites along the route to the eastern quarter for
+the revision's buffers.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - North
+     - ``core_*``. Bank 0 requests over bank 0, bank 1 requests over bank 1, commands and notifications over the centre.
+   * - South
+     - ``snp0_*`` and ``snp1_*`` on the central half, ``snp0_*`` west of ``snp1_*``. ``l2_*`` on the western quarter (the eastern quarter in the revision, in the same order).
+   * - West
+     - ``ahb_*``, ``clk_*``, ``rst_*``, ``scan_*`` and ``strap_core_id``.
+
+Each port of ``snp*``, ``core_*`` and ``l2_*`` has its register beside its
+pin with no logic between, so the port budgets are spent on wire alone.
+Signals are routed on M1 to M7, and M8 and M9 carry power.
+
+Clocking
+========
+
+Both clocks enter at the west edge. ``clk_fabric`` serves only the west
+region. ``clk_mesh`` runs along the centre line of the strip on a trunk that
+feeds balanced taps about 50 um apart, and each tap drives the leaves of its
+region. The macros' read clock pins hang on the register tree. Registers at
+ports are held within 30 ps of the mean arrival.
+
+Clock gates (``cdu_clock_gate``) sit on each macro's write clock, on each
+set's row of read and write bits and on each MSHR entry, which is 76 gates
+in the banks and one per entry in the MSHR. An ICGx1_ASAP7_75t_R meets the
+60 ps clock slew limit only below about 6 fF (ten flops). A macro write clock
+pin alone is 25 fF, a row of 24 bit flops about 14 fF and an MSHR entry about
+48 fF. Each gated net is therefore given to the clock tree builder as a net
+of its own, so it gets a buffered subtree, and each macro clock pin gets its
+own leaf buffer. The delay of the gate and that buffer is counted in the
+macro write port's hold budget. The tree is built to meet the slew limit at
+the slow corner.
+
+Scan
+====
+
+The design has full scan in 16 chains, shifted at 100 MHz on both clock ports
+with ``scan_en`` held at 1. Chains 0 to 14 hold the mesh-domain flops and are
+balanced in length, and chain 15 holds the fabric-domain flops, so no chain
+mixes clocks. ``scan_en`` drives the test enable of every clock gate, so all
+flops shift. Flops are swapped to scan cells after the floorplan and stitched
+by location after the first global placement. The reset synchronizers are
+kept out of the chains.
+
+Power grid
+==========
+
+M8 and M9 carry the power mesh over the whole block. Over the macros, straps
+on M5 and M6 reach the macros' M4 rails. Static IR drop is judged with each
+rail fed at bump sites on its M9 straps about 50 um apart, and not over all
+straps, which would show almost no drop.
+
+Resets and crossings
+====================
+
+All registers reset synchronously from their domain's reset synchronizer,
+because ASAP7's scan flops have no asynchronous reset. What each reset does,
+its minimum length and each port's behaviour during and after it are given in
+*Flurries-CDU interface*, section Resets. A register access crosses between
+the domains by a four-phase request and acknowledge handshake with one access
+in flight and its data held while the request is high, with a two-flop
+synchronizer on the request and on the acknowledge.
+
+Budgets
+=======
+
+Mesh cycle
+----------
+
+The mesh clock is 933.3 MHz, a third of the DDR5-5600 transfer clock, so its
+period is 1071.4 ps. Less the 32 ps of setup uncertainty, 1039.4 ps remain.
+With late paths derated by 5% for OCV, a register-to-register path may have
+1039.4 / 1.05 = 990 ps of SS delay, clock to output and setup included.
+
+Macro read and S3
+-----------------
+
+The macro's clock-to-output delay is 218 ps in its Liberty view, which is
+characterized at the typical corner only. With the 10% derate used for such a
+view it is 240 ps at SS. S3 then has 990 - 240 = 750 ps for six tag compares
+with parity, the six-way merge and the setup of the S3 registers. These
+figures rest on a typical-only model and are estimates.
+
+Port budgets
+------------
+
+The specification gives each interface a share of the period outside the
+block. The remainder is the block's, from the pin to its register or from the
+clock pin through the register to the output pin, and the 32 ps of
+uncertainty comes out of it. On outputs the clock insertion delay to the port
+register is spent from the same share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Interface
+     - Outside
+     - Inside the block
+     - Less uncertainty
+   * - Snoop in and response out
+     - 45%, 482 ps
+     - 0.55 x 1071.4 = 589 ps
+     - 557 ps
+   * - Snoop, in the revision
+     - 55%, 589 ps
+     - 0.45 x 1071.4 = 482 ps
+     - 450 ps
+   * - Core port
+     - 40%, 429 ps
+     - 0.60 x 1071.4 = 643 ps
+     - 611 ps
+   * - L2 bus
+     - 45%, 482 ps
+     - 589 ps
+     - 557 ps
+   * - AHB-Lite
+     - 50% of 4000 ps
+     - 2000 ps
+     - 1968 ps
+
+Size
+----
+
+The plan is about 50,000 cells, an estimate. The first synthesis is at 48
+MSHR entries. ``MSHR_ENTRIES`` is then set within 48 to 64 to come nearest
+the planned size, and the outline follows from the synthesis at that setting.
+It is not set below 48, because 48 outstanding misses is a throughput
+target. If 48 entries already exceed the planned size, the planned size is
+corrected instead.
+
+SLVT cells make up at most 32% of the cells, in the frozen design and after
+the revision.
+
+IR drop
+-------
+
+Static IR drop stays within 3% per rail, with each macro at 1.2 mW (14.4 mW
+for the twelve). The 3% is the block's share, measured from its bump sites.
+
+Floorplan revision (ECO)
+========================
+
+The L2 slice floorplan revision raises the snoop input and response output
+budgets from 45% to 55% of the period, and moves the L2 bus from the western
+to the eastern quarter of the south edge in the same pin order. The clock
+tree, the function, the outline and all other pins are frozen, at most 4% of
+the instances (about 2,000 at the planned size) are added or moved, and
+sizing and Vt swaps keep to the SLVT cap. Both revisions ship.
+
+Because each snoop and L2 port is registered beside its pin and the L2
+registers sit mid-strip, the revision needs buffers on the L2 nets and no
+logic change. The snoop registers already sit beside their pins, so the
+tighter budget of 482 ps inside the block falls on short wires, with the
+frozen clock tree's insertion delay counted on the response outputs. The
+revision is a script on the routed database of the frozen design, with its
+own sign-off configuration (``cdu_eco``) carrying the same limits, a frozen
+table and its own targets.
+
+Verification
+============
+
+The message protocol and the snoop pipeline are checked by two Murphi models
+before the resolver's RTL is written, as described in *Flurries-CDU protocol
+models*. The testbench is written from *Flurries-CDU interface*. Its workload
+run drives both snoop channels and both request channels every cycle with 48
+misses outstanding and reports the throughput and latency figures.
