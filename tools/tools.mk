@@ -1,0 +1,3 @@
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit
+EQUIVALENCE = tools/equivalence.sh
