@@ -1,0 +1,138 @@
+include tools/checks_sim.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+CHECKS ?= build/checks
+CHECK_FLOW ?= build/flow
+CHECK_TOP ?= cdu
+
+# inputs from the flow
+CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/synth/$(CHECK_TOP).v
+CHECK_SYNCHRONIZERS ?= $(CHECK_FLOW)/synth/synchronizers.txt
+CHECK_PLACED_DEF ?= $(CHECK_FLOW)/6_detail_place.def
+CHECK_FINAL_DEF ?= $(CHECK_FLOW)/6_detail_place.def
+CHECK_FINAL_NETLIST ?= $(CHECK_FLOW)/5_global_place.v
+CHECK_SCAN_CHAINS ?= $(CHECK_FLOW)/scan_chains.txt
+CHECK_UTILIZATION ?= $(UTILIZATION)
+CHECK_ASPECT ?= $(ASPECT)
+
+# timing views, with extracted parasitics where a SPEF is named
+CHECK_MODES ?= func shift
+CHECK_SDC_func ?= constraints/cdu_func.sdc
+CHECK_SDC_shift ?= constraints/cdu_shift.sdc
+CHECK_CORNERS ?= slow typical fast
+CHECK_SPEF_slow ?=
+CHECK_SPEF_typical ?=
+CHECK_SPEF_fast ?=
+
+CHECK_TIMEOUT ?= timeout 1800
+CHECK_OPENROAD = $(CHECK_TIMEOUT) openroad -no_init -no_splash -threads 4 -exit
+CHECK_MODELS = $(CHECKS)/models
+
+# A check passes only when it ends on its own pass line, so a crash or a cut-off log fails too.
+define check_result
+	test "$$(tail -n 1 $(1))" = "$(2)" || { grep -E '^(FAIL|Error|ERROR|%Error)' $(1) | head -40; echo "FAIL: $(3), see $(1)"; exit 1; }
+endef
+
+.PHONY: checks check-floorplan check-clock-slew check-slvt check-scan-shift check-xprop check-selftest
+
+checks: check-floorplan check-clock-slew check-slvt check-scan-shift check-xprop
+
+# floorplan, pins, layers and scan chains of the placed design
+check-floorplan:
+	@mkdir -p $(CHECKS)/floorplan
+	-DEF=$(CHECK_PLACED_DEF) NETLIST=$(CHECK_SYNTH_NETLIST) SYNCHRONIZERS=$(CHECK_SYNCHRONIZERS) FLOW_DIR=flow \
+	    FLOW_UTILIZATION=$(CHECK_UTILIZATION) FLOW_ASPECT=$(CHECK_ASPECT) OUT_DIR=$(CHECKS)/floorplan \
+	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/floorplan/report.txt 2>&1
+	@grep -E '^(die|utilization|chain [0-9]+:)' $(CHECKS)/floorplan/report.txt || true
+	@$(call check_result,$(CHECKS)/floorplan/report.txt,passed,floorplan)
+
+# clock tree slew at every corner and mode of the final layout
+check-clock-slew:
+	@mkdir -p $(CHECKS)/clock_slew
+	@failed=0; \
+	for mode_sdc in $(foreach mode,$(CHECK_MODES),$(mode):$(CHECK_SDC_$(mode))); do \
+	    for corner_spef in $(foreach corner,$(CHECK_CORNERS),$(corner):$(CHECK_SPEF_$(corner))); do \
+	        mode=$${mode_sdc%%:*}; corner=$${corner_spef%%:*}; \
+	        log=$(CHECKS)/clock_slew/$${mode}_$${corner}.txt; \
+	        DEF=$(CHECK_FINAL_DEF) SDC=$${mode_sdc#*:} SPEF=$${corner_spef#*:} CORNER=$$corner MODE=$$mode \
+	            OUT_DIR=$(CHECKS)/clock_slew $(CHECK_OPENROAD) scripts/check_clock_slew.tcl > $$log 2>&1; \
+	        grep -E '^(clock slew at|[0-9]+ clock network pins)' $$log; \
+	        if [ "$$(tail -n 1 $$log)" != passed ]; then \
+	            grep -E '^(FAIL|Error)' $$log | head -20; failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	test $$failed = 0 || { echo "FAIL: clock slew, see $(CHECKS)/clock_slew"; exit 1; }
+
+# threshold voltage share of the final layout
+check-slvt:
+	@mkdir -p $(CHECKS)/slvt
+	-DEF=$(CHECK_FINAL_DEF) $(CHECK_OPENROAD) scripts/check_cells.tcl > $(CHECKS)/slvt/report.txt 2>&1
+	@grep -E '^(RVT|LVT|SLVT) ' $(CHECKS)/slvt/report.txt || true
+	@$(call check_result,$(CHECKS)/slvt/report.txt,passed,SLVT share)
+
+# cell models: functions from the kit's Liberty for two-state simulation, the kit's own models for four states
+$(CHECK_MODELS)/cells.v: scripts/cell_models.tcl model/ICGx1_ASAP7_75t_R.v
+	@mkdir -p $(@D)
+	OUT=$@ $(CHECK_TIMEOUT) yosys -q -c scripts/cell_models.tcl
+	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" model/ICGx1_ASAP7_75t_R.v > $(@D)/ICGx1_ASAP7_75t_$$vt.v; done
+
+$(CHECK_MODELS)/kit.v: scripts/kit_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/kit_models.tcl $@
+
+# scan shift through every chain of the final netlist
+check-scan-shift: $(CHECK_MODELS)/cells.v
+	@mkdir -p $(CHECKS)/scan_shift
+	tclsh scripts/testbench_setup.tcl $(CHECK_FINAL_NETLIST) $(CHECK_TOP) $(CHECKS)/scan_shift $(CHECK_SCAN_CHAINS)
+	rm -rf $(CHECKS)/scan_shift/obj
+	$(CHECK_TIMEOUT) verilator --binary --timing -j 4 --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-MULTIDRIVEN --x-initial unique --x-assign unique -I$(CHECKS)/scan_shift -Mdir $(CHECKS)/scan_shift/obj \
+	    scripts/scan_shift_tb.sv $(CHECK_FINAL_NETLIST) $(CHECK_MODELS)/cells.v $(CHECK_MODELS)/ICGx1_ASAP7_75t_L.v \
+	    $(CHECK_MODELS)/ICGx1_ASAP7_75t_SL.v model/ICGx1_ASAP7_75t_R.v model/fakeregfile_32x46.v \
+	    > $(CHECKS)/scan_shift/build.log 2>&1 || { grep -E '%Error' $(CHECKS)/scan_shift/build.log | head -20; exit 1; }
+	-$(CHECK_TIMEOUT) $(CHECKS)/scan_shift/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 \
+	    > $(CHECKS)/scan_shift/sim.log 2>&1
+	@grep -E '^(chain|FAIL)' $(CHECKS)/scan_shift/sim.log || true
+	@grep -q -x '[0-9]* passed, 0 failed' $(CHECKS)/scan_shift/sim.log \
+	    || { tail -n 5 $(CHECKS)/scan_shift/sim.log; echo "FAIL: scan shift, see $(CHECKS)/scan_shift/sim.log"; exit 1; }
+
+# control outputs known after reset, from all-X
+check-xprop: $(CHECK_MODELS)/kit.v
+	@mkdir -p $(CHECKS)/xprop
+	tclsh scripts/testbench_setup.tcl $(CHECK_FINAL_NETLIST) $(CHECK_TOP) $(CHECKS)/xprop
+	-$(CHECK_TIMEOUT) $(FOUR_STATE_SIM) xprop_tb -I$(CHECKS)/xprop scripts/xprop_tb.sv $(CHECK_FINAL_NETLIST) \
+	    $(CHECK_MODELS)/kit.v model/fakeregfile_32x46.v > $(CHECKS)/xprop/sim.log 2>&1
+	@grep -E '^([0-9]+ control outputs|FAIL)' $(CHECKS)/xprop/sim.log | head -40 || true
+	@$(call check_result,$(CHECKS)/xprop/sim.log,1 passed$(comma) 0 failed,four-state reset)
+
+comma := ,
+
+# Each check runs on its bad input from tests/cases and must fail there with the expected report line.
+SELFTEST = $(CHECKS)/selftest
+CHECK_SELF = $(MAKE) --no-print-directory -f scripts/checks.mk CHECKS=$(SELFTEST)
+
+define expect_failure
+	@echo "selftest: $(1)"
+	@if $(CHECK_SELF) $(2) > $(SELFTEST)/$(1).log 2>&1; then echo "FAIL: $(1) passed on its bad input"; exit 1; fi
+	@for line in $(3); do \
+	    grep -q -F -- "$$line" $(SELFTEST)/$(1).log || { echo "FAIL: $(1) did not report '$$line'"; exit 1; }; \
+	done
+endef
+
+check-selftest:
+	@mkdir -p $(SELFTEST)
+	$(call expect_failure,floorplan,check-floorplan CHECK_PLACED_DEF=tests/cases/floorplan_bad.def \
+	    CHECK_SYNTH_NETLIST=tests/cases/floorplan_bad.v CHECK_SYNCHRONIZERS=tests/cases/floorplan_bad_synchronizers.txt \
+	    CHECK_UTILIZATION=50 CHECK_ASPECT=6,'R180' 'planned north' 'holds synchronizer flop' 'no supply wiring on M8')
+	$(call expect_failure,clock_slew,check-clock-slew CHECK_FINAL_DEF=tests/cases/clock_slew_bad.def \
+	    CHECK_SDC_func=tests/cases/clock_slew_bad.sdc CHECK_MODES=func CHECK_CORNERS=slow,'limit 55.0 ps' 'FAIL: slew')
+	$(call expect_failure,slvt,check-slvt CHECK_FINAL_DEF=tests/cases/slvt_bad.def,'SLVT is 50.0% of 4 cells')
+	$(call expect_failure,slvt_missing,check-slvt CHECK_FINAL_DEF=tests/cases/missing.def,'missing.def can')
+	$(call expect_failure,scan_shift,check-scan-shift CHECK_FINAL_NETLIST=tests/cases/bad_netlist.v \
+	    CHECK_SCAN_CHAINS=tests/cases/bad_netlist_chains.txt,'FAIL: chain 7:' '15 passed')
+	$(call expect_failure,xprop,check-xprop CHECK_FINAL_NETLIST=tests/cases/bad_netlist.v,'snp0_ready is x')
+	@! grep -q 'core_cmd_ready is' $(SELFTEST)/xprop.log || { echo "FAIL: xprop flagged an output that reset clears"; exit 1; }
+	@echo "selftest: every check failed on its bad input"
