@@ -128,6 +128,13 @@ module cdu #(
     .rst_out_n (fabric_rst_n)
   );
 
+  // core id strap, registered at the edge like every other mesh input
+  logic [6:0] core_id;
+
+  always_ff @(posedge clk_mesh) begin
+    core_id <= strap_core_id;
+  end
+
   // snoop channels
   logic [1:0]       s1_valid;
   logic [1:0][39:0] s1_addr;
@@ -391,7 +398,7 @@ module cdu #(
     .clk                 (clk_mesh),
     .rst_n               (mesh_rst_n),
     .scan_en             (scan_en),
-    .core_id             (strap_core_id),
+    .core_id             (core_id),
     .req_valid           (req_valid),
     .req_addr            (req_mshr_addr),
     .req_thread          (req_thread),
@@ -460,7 +467,7 @@ module cdu #(
   cdu_resolver u_resolver (
     .clk                 (clk_mesh),
     .rst_n               (mesh_rst_n),
-    .core_id             (strap_core_id),
+    .core_id             (core_id),
     .nack_enable         (nack_enable),
     .parity_inject       (parity_inject),
     .s1_type             (s1_type),
@@ -550,7 +557,7 @@ module cdu #(
     .thread_active   (thread_active),
     .pcycle          (thread_pcycle),
     .mshr_used       (mshr_used),
-    .core_id         (strap_core_id)
+    .core_id         (core_id)
   );
 
   logic        bus_start;
