@@ -241,6 +241,9 @@ package cdu_ref_pkg;
     // register history
     snapshot_t     history[HISTORY];
 
+    // a request of the bench that breaks the core's promise on the way's line
+    string         bench_fault = "";
+
     // event trace for debugging, between two resolve cycles
     longint        trace_from = -1;
     longint        trace_to = -1;
@@ -255,6 +258,9 @@ package cdu_ref_pkg;
     int unsigned   stat_refusals;
     int unsigned   stat_joins;
     int unsigned   stat_shared_store;
+    longint        stat_backoff_delay[longint];
+    longint        stat_issue_latency;
+    string         backoff_log[$];
 
     function new(int entries_in, bit [6:0] core_id_in);
       entries = entries_in;
@@ -274,6 +280,7 @@ package cdu_ref_pkg;
       stat_refusals = 0;
       stat_joins = 0;
       stat_shared_store = 0;
+      stat_issue_latency = 0;
       reset();
     endfunction
 
@@ -519,12 +526,17 @@ package cdu_ref_pkg;
         t = r.thread;
         u = 1 - t;
         eff_tx[i] = r.tx && active_start[t];
+        if (w < 6 && !r.new_line && (eff_tx[i] || (!r.miss && entry_live(b, s, w))) &&
+            !(tag_known[b][s][w] && tag[b][s][w] == r.addr[39:6]))
+          bench_fault = $sformatf("request for line %h on bank %0d set %0d way %0d with new 0, but the way holds %s",
+                                  r.addr, b, s, w, tag_known[b][s][w] ? $sformatf("tag %h", tag[b][s][w]) : "no known tag");
         if (tracing())
           $display("model %0d: request bank %0d line %h thread %0d store %0d tx %0d miss %0d way %0d new %0d, bits R %b W %b",
                    now, b, r.addr, t, r.store, r.tx, r.miss, w, r.new_line,
                    (w < 6) ? read_bit[b][s][w] : 2'b00, (w < 6) ? write_bit[b][s][w] : 2'b00);
 
-        if (eff_tx[i] && r.new_line && w < 6) begin
+        // capacity and the tag write do not depend on the requesting thread's state
+        if (r.tx && r.new_line && w < 6) begin
           for (int v = 0; v < 2; v++)
             if (read_bit[b][s][w][v] || write_bit[b][s][w][v])
               request_abort(v, CAUSE_CAPACITY);
@@ -553,28 +565,36 @@ package cdu_ref_pkg;
       end
       apply_step();
 
-      // marks
-      foreach (list[i]) begin
-        request_t r;
-        int b, s, w, t;
-        r = list[i];
-        b = r.bank;
-        s = r.addr[5:1];
-        w = r.way;
-        t = r.thread;
-        if (eff_tx[i] && state[t] == THREAD_ACTIVE && w < 6) begin
-          stat_marks++;
-          if (r.store)
-            write_bit[b][s][w][t] = 1'b1;
-          else
-            read_bit[b][s][w][t] = 1'b1;
-          if (r.new_line) begin
+      // marks, and the tag writes of every new line; an armed injection covers all of this cycle's
+      begin
+        bit wrote_tag;
+        wrote_tag = 1'b0;
+        foreach (list[i]) begin
+          request_t r;
+          int b, s, w, t;
+          r = list[i];
+          b = r.bank;
+          s = r.addr[5:1];
+          w = r.way;
+          t = r.thread;
+          if (w >= 6)
+            continue;
+          if (r.tx && r.new_line) begin
             tag[b][s][w] = r.addr[39:6];
             tag_known[b][s][w] = 1'b1;
             tag_bad[b][s][w] = parity_inject;
-            parity_inject = 1'b0;
+            wrote_tag = 1'b1;
+          end
+          if (eff_tx[i] && state[t] == THREAD_ACTIVE) begin
+            stat_marks++;
+            if (r.store)
+              write_bit[b][s][w][t] = 1'b1;
+            else
+              read_bit[b][s][w][t] = 1'b1;
           end
         end
+        if (wrote_tag)
+          parity_inject = 1'b0;
       end
 
       // misses, bank 0 first
@@ -807,6 +827,7 @@ package cdu_ref_pkg;
             stat_shared_store++;
             m_waiter[e] = m_store[e];
             m_tx[e] = m_tx[e] & m_store[e];
+            m_retry[e] = 0;
             make_ready(e, 1);
           end else begin
             free_entry(e);
@@ -968,6 +989,21 @@ package cdu_ref_pkg;
                          line, data[46], data[47], data[79:48], f.store, f.tx, f.ts);
       end
 
+      // issue latency of new entries, and the longest nack-to-pins delay for each bound
+      if (m_retry[e] > 0) begin
+        longint delay;
+        delay = q - m_ready_cycle[e];
+        if (!stat_backoff_delay.exists(m_bound[e]) || stat_backoff_delay[m_bound[e]] < delay)
+          stat_backoff_delay[m_bound[e]] = delay;
+        backoff_log.push_back($sformatf("line %h nack %0d bound %0d: reissue %0d cycles after the nack, %0d idle",
+                                        line, m_retry[e], m_bound[e], delay, m_idle[e]));
+        // the delay is below the bound; the design's own issue latency and busy bus cycles come on top
+        if (stat_issue_latency > 0 && m_idle[e] > stat_issue_latency + m_bound[e] - 2)
+          return $sformatf("line %h reissued after %0d idle cycles following nack %0d: bound %0d, issue latency %0d",
+                           line, m_idle[e], m_retry[e], m_bound[e], stat_issue_latency);
+      end else if (q - m_ready_cycle[e] > stat_issue_latency && m_idle[e] == q - m_ready_cycle[e] - 1) begin
+        stat_issue_latency = q - m_ready_cycle[e];
+      end
       m_state[e] = ENTRY_ISSUED;
       m_dut_entry[e] = dut_entry;
       dut_to_slot[dut_entry] = e;
