@@ -1,5 +1,5 @@
 module cdu #(
-  parameter int MSHR_ENTRIES = 48
+  parameter int MSHR_ENTRIES = 52
 ) (
   // clocks, resets, scan, strap
   input  logic        clk_mesh,

@@ -82,6 +82,7 @@ module cdu_dir_bank (
   logic [1:0][1:0] x_entry;
   logic        x_bypass;
   logic [HISTORY-1:0] x_history_hit;
+  logic        x_tag_write;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -110,20 +111,25 @@ module cdu_dir_bank (
     x_new <= early_new;
   end
 
-  // mark of the previous resolve cycle
+  // tag writes do not depend on the thread state, marks do
+  assign x_tag_write = x_valid && x_tx && x_new && x_way_valid;
+
+  // mark and tag write of the previous resolve cycle
   logic        last_write;
+  logic        last_tag;
   logic [39:1] last_line;
   logic [2:0]  last_way;
   logic        last_thread;
   logic        last_store;
-  logic        last_new;
   logic        last_bad;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_write <= 1'b0;
+      last_tag <= 1'b0;
     end else begin
       last_write <= mark_write;
+      last_tag <= x_tag_write;
     end
   end
 
@@ -132,7 +138,6 @@ module cdu_dir_bank (
     last_way <= x_way;
     last_thread <= x_thread;
     last_store <= x_store;
-    last_new <= x_new;
     last_bad <= parity_inject;
   end
 
@@ -183,7 +188,7 @@ module cdu_dir_bank (
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
-      way_write[w] = mark_write && x_new && x_way == 3'(w);
+      way_write[w] = x_tag_write && x_way == 3'(w);
     end
   end
 
@@ -364,7 +369,7 @@ module cdu_dir_bank (
   logic [WAYS-1:0]           s3_bad;
   logic [WAYS-1:0][1:0][1:0] s3_merged_bits;
 
-  assign s3_last_set_hit = last_write && last_line[5:1] == s3_line[5:1];
+  assign s3_last_set_hit = last_line[5:1] == s3_line[5:1];
   assign s3_last_tag_hit = last_line[39:6] == s3_line[39:6];
 
   always_comb begin
@@ -373,14 +378,14 @@ module cdu_dir_bank (
       s3_bad_parity[w] = ^way_rdata[w][34:0];
       s3_match[w] = s3_tag_equal[w] || s3_bad_parity[w];
       s3_bad[w] = s3_bad_parity[w];
-      if (s3_last_set_hit && last_new && last_way == 3'(w)) begin
+      if (s3_last_set_hit && last_tag && last_way == 3'(w)) begin
         s3_match[w] = s3_last_tag_hit || last_bad;
         s3_bad[w] = last_bad;
       end
       for (int t = 0; t < 2; t++) begin
         for (int k = 0; k < 2; k++) begin
           s3_merged_bits[w][t][k] = s3_bits[w][t][k];
-          if (s3_last_set_hit && last_way == 3'(w) && last_thread == 1'(t) && last_store == 1'(k)) begin
+          if (s3_last_set_hit && last_write && last_way == 3'(w) && last_thread == 1'(t) && last_store == 1'(k)) begin
             s3_merged_bits[w][t][k] = 1'b1;
           end
         end
@@ -434,7 +439,7 @@ module cdu_dir_bank (
     for (int w = 0; w < WAYS; w++) begin
       way_match[w] = s4_match[w];
       way_bad[w] = s4_bad[w];
-      if (s4_last_set_hit && last_write && last_new && last_way == 3'(w)) begin
+      if (s4_last_set_hit && last_tag && last_way == 3'(w)) begin
         way_match[w] = s4_last_tag_hit || last_bad;
         way_bad[w] = last_bad;
       end
@@ -468,10 +473,10 @@ module cdu_dir_bank (
   end
 
   // A mark of this cycle counts only if its thread survives the request
-  // checks, which the resolver applies. A replacing mark aborts every holder
-  // of the old line, so the old bits need no cancelling here. Whether a
-  // replacing mark takes the injected parity is also settled there, so its
-  // hit under injection is given apart.
+  // checks, which the resolver applies. A tag write aborts every holder of
+  // the old line, with or without a mark, so the old bits need no cancelling
+  // here. Whether a replacing mark takes the injected parity is also settled
+  // there, so its hit under injection is given apart.
   always_comb begin
     x_match = 1'b0;
     x_bad = 1'b0;

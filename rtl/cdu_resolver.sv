@@ -219,6 +219,7 @@ module cdu_resolver (
 
   // resolve cycle
   logic [1:0]      tx_effective;
+  logic [1:0]      tag_write;
   logic [1:0]      abort1_conflict;
   logic [1:0]      abort1_capacity;
   logic [1:0]      abort1_local;
@@ -265,7 +266,8 @@ module cdu_resolver (
       requester = req_thread[b];
       other = !req_thread[b];
       tx_effective[b] = req_valid[b] && req_tx[b] && active[requester];
-      if (tx_effective[b] && req_new[b]) begin
+      tag_write[b] = req_valid[b] && req_tx[b] && req_new[b] && req_way_valid[b];
+      if (tag_write[b]) begin
         abort1_capacity = abort1_capacity | (req_holders[b] & active);
       end
       local_hit = req_valid[b] && (req_miss[b] ? mshr_local_hit[b] : (req_local[b] && !req_new[b]));
@@ -288,11 +290,9 @@ module cdu_resolver (
     end
   end
 
-  // An armed injection goes to one tag write, bank 0 first when both banks
-  // write in the same cycle.
-  assign tag_inject[0] = parity_inject;
-  assign tag_inject[1] = parity_inject && !(mark_write[0] && req_new[0]);
-  assign parity_injected = parity_inject && ((mark_write & req_new) != '0);
+  // an armed injection covers every tag write of its cycle
+  assign tag_inject = {2{parity_inject}};
+  assign parity_injected = parity_inject && tag_write != '0;
 
   // step 2: snoops of both banks against the same state
   always_comb begin
