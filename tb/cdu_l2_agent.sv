@@ -33,6 +33,7 @@ module cdu_l2_agent (
   int           nack_older_percent = 50;
   int           nack_far_percent = 3;
   int           ignored_percent = 0;
+  int           entries = 64;
 
   longint       cycle = -1;
   int           peak = 0;
@@ -112,8 +113,9 @@ module cdu_l2_agent (
       kind = FILL_EXCLUSIVE;
     end
     fill_queue.push_back(fill_data(o.entry, kind, ts, core));
-    if ($urandom_range(99) < ignored_percent)
-      fill_queue.push_back(fill_data(6'(48 + $urandom_range(15)), $urandom_range(3), $urandom, 7'($urandom)));
+    // stray fills go only to entry numbers that the design does not have
+    if (entries < 64 && $urandom_range(99) < ignored_percent)
+      fill_queue.push_back(fill_data(6'(entries + $urandom_range(63 - entries)), $urandom_range(3), $urandom, 7'($urandom)));
   endfunction
 
   function void clear();

@@ -531,6 +531,7 @@ module cdu_tb;
     step();
     if (response == 0 && id[31:16] == 16'hCD01 && id[15:8] >= 32 && id[15:8] <= 64) begin
       u_chk.set_entries(int'(id[15:8]));
+      u_l2.entries = int'(id[15:8]);
       entries_known = 1'b1;
     end else begin
       u_chk.fail($sformatf("ID register read %08h, response %0d: no entry count", id, response));
