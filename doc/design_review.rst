@@ -5,9 +5,11 @@ Flurries-CDU design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review, and S1 to S5 from a second reading
-of the plan. The plan was fixed for each finding, and the table gives the
-test or run that covers each fix. Bench runs and case names are those of the
-top-level testbench, and the protocol and pipeline models are described in
+of the plan. M1 to M4 are counterexamples of the protocol and pipeline
+models, T1 was found by the testbench, and P1 by timing after placement. The
+plan or the design was fixed for each finding, and the table gives the test
+or run that covers each fix. Bench runs and case names are those of the top-level
+testbench, and the protocol and pipeline models are described in
 *Flurries-CDU protocol models*.
 
 .. list-table::
@@ -28,17 +30,17 @@ top-level testbench, and the protocol and pipeline models are described in
      - An older thread's 48 misses are backing off, and its next miss waits at the head of bank 0's channel. The other thread's transactional hit waits behind it, outside the bypass, so an older core's snoop to that line is acked without seeing the mark. The three parties then wait on each other with no flag set.
      - high
      - Requests never wait on the MSHR. Four entries are kept for each thread, and a miss that finds no usable entry is refused at once and replayed by the core. A commit or abort reaches the resolver only after the thread's earlier marks.
-     - Bench run directed, case r2_full_mshr, and bench run mshr. Pipeline model with a full MSHR.
+     - Bench run directed, case r2_full_mshr. Bench run mshr, cases full_mshr_older_thread and mshr_reservation. Pipeline model (two entries, one kept for each thread).
    * - R3
      - A commit is accepted in the cycle in which an older requester's conflicting snoop is decided, but reaches the resolver one cycle later. The thread is aborted after the core has handed over the commit, so the requester reads the old X while the thread commits its X.
      - high
      - Every command takes effect in a fixed resolve cycle, and a snoop decided in that cycle or earlier goes first. Every commit is answered committed or aborted with a cause. Each transaction has a number, so a late abort never reaches the next transaction.
-     - Bench run directed, case r3_commit_vs_snoop, and bench run ordering at every offset from three cycles before to three after. Pipeline model.
+     - Bench run directed, case r3_commit_vs_snoop. Bench run ordering, cases order_commit_m3 to order_commit_p3 and order_abort_m3 to order_abort_p3. Pipeline model.
    * - R4
      - A thread commits, begins again with ts 2000 and store-marks X while an older requester's (ts 1500) write snoop to X is in flight. S2 compared the requester with the old ts 1000, so S4 nacks an older requester and sets no flag.
      - medium
      - Begin is ordered like the other commands. S2 also compares with the timestamps of begins not yet resolved, and S4 selects the result of the transaction open in its cycle.
-     - Bench run directed, case r4_begin_vs_snoop, and bench run ordering.
+     - Bench run directed, case r4_begin_vs_snoop. Bench run ordering, cases order_begin_m3 to order_begin_p3. Pipeline model.
    * - R5
      - A read snoop meets an outstanding transactional load miss to the same line and is treated as a conflict, so read sharing leads to nacks or aborts.
      - medium
@@ -48,12 +50,12 @@ top-level testbench, and the protocol and pipeline models are described in
      - A mark with ``new`` set replaces line Y in a way while a snoop for Y is in flight. The macro returns the old tag Y, but the bits read one cycle later already hold the new mark, so the marking thread is charged with a conflict on a line it never touched.
      - medium
      - The set's bits are captured at the edge of the macro read, and the mark bypass matches set and way, so a rewritten way cancels the macro's hit on the old line.
-     - Bench run directed, case r6_replacing_mark, and bench run ordering at each offset. Pipeline model.
+     - Bench run directed, case r6_replacing_mark. Bench run ordering, cases order_replacing_mark_m3 to order_replacing_mark_p3 and order_mark_m3 to order_mark_p3. Pipeline model.
    * - R7
      - Snoops accepted in the first two cycles after ``rst_mesh_n`` rises meet a pipeline still held in reset by the synchronizer and are never answered, although the channel cannot stall and the mesh expects a response.
      - high
      - The snoop channels get ready outputs driven from flops, low until the pipeline can answer, and the mesh stop sends snoops only while they are high. Snoops in flight at the start of a reset get no response, as specified.
-     - Bench run directed, case r7_first_snoop_after_reset, and bench run reset_mesh.
+     - Bench run directed, case r7_first_snoop_after_reset. Bench run reset_mesh, case reset_mesh_traffic.
    * - R8
      - A mesh reset is held with 48 misses outstanding. A grant for entry 0 arrives after the reset, when entry 0 holds a new miss to another line, which is then reported filled. Live transactions lose their bits without notice and can commit untracked.
      - medium
@@ -63,17 +65,17 @@ top-level testbench, and the protocol and pipeline models are described in
      - The signed compare is not a total order. Timestamps 0x00000000, 0x55555555 and 0xAAAAAAAA each look older than the next round the ring, each core nacks only what it sees as younger, and all three back off for ever. At a difference of exactly 2^31 both sides see the other as older.
      - medium
      - A local transaction aborts (cause age) when a requester or nacker is 2^30 or more ahead of it. A difference of 2^31 is broken by core ID, like equal timestamps.
-     - Bench run directed, case r9_wraparound.
+     - Bench run directed, case r9_wraparound. Bench run random, seed 2 (timestamps across the wrap).
    * - R10
      - One ICGx1 gives 246 ps of rise transition into 28 fF at TT and 399 ps at SS, and a macro write clock pin alone is 25 fF, against the 60 ps clock slew limit and the macro's own 227 ps. A row of 24 flops gives about 125 ps and an MSHR entry about 450 ps.
      - high
      - Each gated net gets a buffered subtree of its own and each macro clock pin a leaf buffer, whose delay is counted in the write port's hold budget. The tree is built to the limit at the slow corner.
-     - The project's clock slew script at every corner and mode on the final layout. Sign-off clocks and electrical checks.
+     - The clock slew check (``scripts/check_clock_slew.tcl``) at every corner and mode on the final layout. Sign-off clock and electrical checks (slew, capacitance and fanout).
    * - R11
      - The outline was to be derived from the first synthesis at 48 entries (about 37,000 cells by estimate). The sizing rule then raises ``MSHR_ENTRIES`` toward 64, which adds about 1,040 um2, so starting utilization rises to about 57% and the middle region overfills.
      - medium
-     - The outline follows the synthesis at the final ``MSHR_ENTRIES``, scan cells included, and the regions are resized from each unit's area. The sizing rule stays, since 32 to 64 entries is the specification's range. The spare east region was dropped, and the south band keeps free sites along the revised L2 route instead.
-     - Cell count of the first synthesis in the runs table. Utilization check on the placed design.
+     - The outline follows the synthesis at the final ``MSHR_ENTRIES``, scan cells included, and the regions are resized from each unit's area. The sizing rule stays, since 32 to 64 entries is the specification's range. It settled on 52 entries (50,038 cells, against 48,059 at 48 and 48,613 at 50). The spare east region was dropped, and the south band keeps free sites along the revised L2 route instead.
+     - Synthesis record at 48, 50 and 52 entries in the runs table. Floorplan check (``scripts/check_floorplan.tcl``) on the placed design, for utilization and outline.
    * - S1
      - A write snoop for X, unmarked, is acked, and a transactional load of X hits in the L1 just after it, too late for the snoop to see the mark. The remote writer commits X and Y, and the local thread reads the old X and the new Y and commits. No further snoop for X comes.
      - high
@@ -83,7 +85,7 @@ top-level testbench, and the protocol and pipeline models are described in
      - One thread's load miss is issued as a load, and the other thread's store to the line joins it. The read-only grant completes the store, so no store request is ever sent and a remote reader of X gets no write snoop.
      - high
      - A shared grant completes only the waiters without a store. An entry with a store waiter stays and is reissued as a store.
-     - Bench run directed, case c2_store_joins_load, and bench run mshr. Protocol model.
+     - Bench runs directed and mshr, case c2_store_joins_load. Protocol model.
    * - S3
      - Plain misses go through the age rules with a meaningless timestamp. With ts 0 sent for plain requests, a local transaction at 0xB0000000 aborts by age without any conflict, and a conflicting plain store is nacked or wins depending on the timestamps. A plain store to the other thread's read set has no defined outcome, because only one transaction exists.
      - medium
@@ -93,12 +95,42 @@ top-level testbench, and the protocol and pipeline models are described in
      - All entries wait on the L2 while both channels send a miss every cycle and the core holds its notification ready low. Refusals overflow the skid buffer and are lost, or the request channels stall and hold back marks. One notification channel also cannot carry two refusals in one cycle.
      - high
      - Each bank has a refusal output without ready, at a fixed latency after the request, and the core must accept each refusal.
-     - Bench run directed, case c4_refusal_burst, and bench run mshr.
+     - Bench run directed, case c4_refusal_burst. Bench run mshr, case refusal_burst_notes_held.
    * - S5
      - A snoop is accepted one cycle before this block's mesh reset and gets no response, and nothing makes the mesh stop resend it, so the remote requester waits for ever. A local plain load miss is cleared by the same reset, and the reset notification does not tell the core to replay it.
      - high
      - The mesh stop resends each unanswered snoop once the ready outputs rise. The core replays all outstanding misses, transactional or not, on a notification with cause reset.
-     - Bench run directed, case c5_reset_resend.
+     - Bench run directed, case c5_reset_resend. Bench run reset_mesh, case reset_mesh_traffic.
+   * - M1
+     - Thread 1, outside a transaction, misses on X with a load, and thread 0's transactional store to X joins the entry. The exclusive grant completes both, so the plain load can return thread 0's uncommitted data (protocol model, counterexample p1_plain_waiter).
+     - high
+     - The core sends every plain access that hits a line while the other thread is in a transaction, including one that a fill completes, and the block aborts the other thread's conflicting transaction with cause local. The protocol model aborts the transactional access when it meets the other thread's pending plain miss.
+     - Protocol model. Bench run directed, case mc_plain_waiter.
+   * - M2
+     - Thread 1's transaction has read X, which the L1 holds shared. Thread 0's plain store to X misses for write permission, and the miss is compared only with the MSHR, never with thread 1's read bit, so the store completes while thread 1 can still commit (protocol model, counterexample p2_upgrade_miss).
+     - high
+     - The core sends the plain store as a plain access in addition to its upgrade miss, and the directory check aborts thread 1 with cause local.
+     - Protocol model. Bench run directed, case mc_upgrade_miss.
+   * - M3
+     - Thread 0's plain store to X waits on its upgrade miss while thread 1's transaction loads X, which still hits shared and is marked. The store then completes to a line in thread 1's read set, and nothing checks it (protocol model, counterexample p3_plain_store_pending).
+     - high
+     - The core sends the plain store when it performs, and the directory check aborts thread 1 with cause local.
+     - Protocol model. Bench run directed, case mc_plain_store_pending.
+   * - M4
+     - A read snoop to X has passed its macro read when thread 0 store-marks X, and in the same resolve cycle a begin ends that transaction and opens the next. The bypass replays the mark at S4 but not the end, so the new transaction is charged with the old one's W bit and aborts on a conflict it does not have (pipeline model, counterexample q1_stale_bits).
+     - medium
+     - The bypass replays the end of a transaction as well as its marks. Bits captured in S2 or replayed for a transaction that ended before S4 are dropped.
+     - Pipeline model. No directed bench case replays it, and the bench runs random seed 1 and 2 reach it only by chance.
+   * - T1
+     - Thread 0, doomed by a reset, places line B over line A in a way with ``new`` set. Because the thread is not ACTIVE no tag is written, and thread 1's bit on A survives. Thread 1 later marks B with ``new`` clear, as the L1 requires, and a write snoop to B misses the directory, which still holds A.
+     - high
+     - Every transactional request with ``new`` set writes its tag whatever its thread's state, and capacity aborts every thread that was ACTIVE with a bit on the entry. ``new`` marks the first transactional request since the L1 placed the line, from either thread.
+     - Bench run directed, cases tag_write_any_state and capacity_abort.
+   * - P1
+     - Timing after placement failed on paths that start at ``strap_core_id``. The strap came in at the west edge and fed the resolver's age compares and the L2 request at mid-strip with no register, inside its input budget as a mesh input.
+     - medium
+     - The strap is registered beside the west pins, like every other mesh input, so the logic after it has the whole period.
+     - Sign-off setup timing with the port budgets at the slow corner, not yet run on a routed design. Bench run regs, case reg_reset_values, reads the strap in the ID register but does not catch every stuck bit of it.
 
 Three points were noted without a fault. The kit's behavioural model of the
 macro does not compile and ORs each write into the old word, so the project

@@ -18,20 +18,35 @@ The core (its L1 and transaction control) must do the following.
   compare tags on the core's requests and takes a live directory entry to
   hold the line that the core names for its way, so a request with ``new``
   clear and a plain request must name the way that holds the line.
-* Set ``new`` on the first mark of a line since the L1 placed it in its way,
-  and clear it on every later mark of that line.
+* Set ``new`` on the first transactional request (tx set) for a line since
+  the L1 placed it in its way, whichever thread sends it and whether or not
+  that thread's transaction is still open in the block. Clear it on every
+  later transactional request for the line while it stays in that way, also
+  in later transactions. The block writes the tag of every transactional
+  request with ``new`` set, so a later request with ``new`` clear finds the
+  line (section Capacity and tag writes).
+* Send every plain access that hits a line while the other thread is in a
+  transaction, as a request with tx and miss clear that names the line's
+  way. This includes a plain access that a fill completes, sent when it
+  performs, and a plain store to a line held without write permission, sent
+  in addition to its upgrade miss. The block checks only the plain accesses
+  that it is sent, and aborts the other thread's conflicting transaction
+  (section Local conflicts in the directory).
 * Stop hitting on a line in a conflicting mode within 8 cycles after an
   acked snoop to it. For a snoop accepted in cycle c, no transactional hit to
   its line that conflicts with it may be accepted after cycle c+8. Any hit
   conflicts with a write-type snoop, and a store hit with a read-type snoop.
-  A conflicting hit inside the window aborts its transaction (section Passed
-  snoops).
+  A conflicting hit accepted in cycles c+1 to c+8 aborts its transaction
+  with cause conflict (section Passed snoops). A later one is not checked,
+  so it would break isolation.
 * Accept a refusal on ``core_refuseB_*`` in any cycle, because those
   outputs have no ready, and replay the refused miss later. The replay may
   carry the same fields or be a plain miss. Its ``new`` follows the rule
   above, so a repeated mark carries ``new`` clear and does no harm.
 * Replay every outstanding miss, transactional or not, on a notification
   with cause reset, because the mesh reset forgets them.
+* Take notifications, because ``core_cmd_ready`` stays low while either
+  thread has more than five waiting.
 * End each transaction with a commit or an abort command, including one
   that was already aborted, and read the answer. A commit can be answered
   committed 0.
@@ -88,11 +103,36 @@ Clocks and resets
    * - ``scan_en``
      - 0 in function, held at 1 in scan shift.
    * - ``strap_core_id``
-     - Static. Timed as a ``clk_mesh`` input.
+     - Static. Timed as a ``clk_mesh`` input and registered at the west edge.
 
-Both clocks must run while either reset is asserted. The minimum lengths are
-in section Resets. The two resets are independent, and either can be
-asserted alone.
+Both clocks must run while either reset is asserted. The two resets are
+independent, and either can be asserted alone. Each must be held low for
+its minimum length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Reset
+     - Minimum low time
+     - At the nominal clocks
+   * - ``rst_mesh_n``
+     - 30 ``clk_mesh`` cycles and 8 ``clk_fabric`` cycles
+     - 32.14 ns
+   * - ``rst_fabric_n``
+     - 8 ``clk_fabric`` cycles
+     - 32 ns
+
+After ``rst_mesh_n`` rises, the mesh-side readies rise within 4
+``clk_mesh`` cycles, and the mesh stop and the core wait for them. On the
+AHB-Lite side an access gets ERROR while the mesh domain is in reset, and
+one whose address phase is sampled at the 5th ``clk_fabric`` edge after
+``rst_mesh_n`` rises or later completes normally. While ``rst_fabric_n`` is
+in effect the slave answers every transfer with a zero-wait OKAY and ignores
+it, so the bus master must not count on an access made then. A transfer
+whose address phase is sampled at the 4th ``clk_fabric`` edge after
+``rst_fabric_n`` rises or later is accepted. The exact windows are in
+section Resets.
 
 Pins
 ====
@@ -110,8 +150,11 @@ Pins
    * - West
      - ``ahb_*``, ``clk_*``, ``rst_*``, ``scan_*``, ``strap_core_id``.
 
-Each snoop, core and L2 port has its register beside its pin. The wire
-outside the block may take 45% of the mesh period on the snoop ports (55% in
+Each snoop, core and L2 port has its register beside its pin. The ready
+inputs of the three output channels (``core_note_ready``,
+``core_fill_ready`` and ``l2_req_ready``) pass one multiplexer level before
+their flops, inside the block's share of the period. The wire outside the
+block may take 45% of the mesh period on the snoop ports (55% in
 the revised floorplan), 45% on the L2 ports, 40% on the core ports, and 50%
 of the fabric period on the AHB-Lite ports.
 

@@ -8,7 +8,7 @@ transaction has read or written, checks the snoops from the mesh stop and
 the requests from the core against them, and holds the core's outstanding
 misses to the L2. This document states what is seen at the ports and
 registers. The top module is ``cdu``, with the parameter ``MSHR_ENTRIES``
-(default 48, legal range 32 to 64).
+(default 52, legal range 32 to 64).
 
 Conventions
 ===========
@@ -19,11 +19,15 @@ cycle n, and it is sampled at the rising edge that ends cycle n. An output is
 at the pins in cycle n when it comes from a flop loaded at the edge that ends
 cycle n-1.
 
-Every port of the snoop, core and L2 interfaces is registered at the block
-edge, so no output depends combinationally on an input. An output channel
-with a ready input holds valid and its data from the cycle in which valid
-rises until the transfer. Data outputs carry meaning only while their valid
-is high.
+Every input of the snoop, core and L2 interfaces, and ``strap_core_id``, is
+registered at the block edge, and every output comes from a flop, so no
+output depends combinationally on an input. The ready inputs of the output
+channels (``core_note_ready``, ``core_fill_ready`` and ``l2_req_ready``) are
+the one exception at the edge. Each drives the load enable of its channel's
+two-entry output buffer through one multiplexer level, as a valid/ready
+output requires. An output channel with a ready input holds valid and its
+data from the cycle in which valid rises until the transfer. Data outputs
+carry meaning only while their valid is high.
 
 A line address has 40 bits. Bit 0 selects the bank, which is also the snoop
 channel and the core request channel. Bits 5:1 select one of 32 sets and bits
@@ -85,7 +89,7 @@ Clocks, resets, scan and strap
      - in
      - 7
      - ``clk_mesh``, static
-     - This core's ID.
+     - This core's ID. Registered at the edge before use.
 
 Snoop channels
 --------------
@@ -198,12 +202,12 @@ the core must take each refusal.
      - in
      - 3
      - ``clk_mesh``
-     - L1 way of the line, 0 to 5.
+     - L1 way of the line, 0 to 5 (`Ways 6 and 7`_).
    * - ``core_reqB_new``
      - in
      - 1
      - ``clk_mesh``
-     - 1 on the first mark of this line since the L1 placed it in this way.
+     - 1 on the first transactional request for this line since the L1 placed it in this way (`Capacity and tag writes`_).
    * - ``core_refuseB_valid``
      - out
      - 1
@@ -251,7 +255,7 @@ Transaction commands and notifications
      - out
      - 1
      - ``clk_mesh``
-     - Low in reset. May be low while notifications wait.
+     - Low in reset, and while more than five notifications of one thread wait (`Notifications`_).
    * - ``core_cmd_op``
      - in
      - 2
@@ -364,7 +368,7 @@ L2 request and fill bus
      - out
      - 1
      - ``clk_mesh``
-     - Low in reset. May be low while fill notifications wait.
+     - Low in reset, and while the fill notification queue is nearly full (`Grants`_).
    * - ``l2_fill_data``
      - in
      - 96
@@ -400,7 +404,7 @@ The slave follows AHB-Lite with 32-bit data. Its rules are in
      - in
      - 2
      - ``clk_fabric``
-     - Transfer type.
+     - Transfer type. Bit 0 is not used.
    * - ``ahb_hwrite``
      - in
      - 1
@@ -415,7 +419,7 @@ The slave follows AHB-Lite with 32-bit data. Its rules are in
      - in
      - 32
      - ``clk_fabric``
-     - Write data.
+     - Write data. Bits 31:12 and 7:4 are not used.
    * - ``ahb_hready``
      - in
      - 1
@@ -459,7 +463,7 @@ Request fields
      - Request
    * - 0
      - 0
-     - Plain access that hits in the L1. It is only checked against the other thread's transaction.
+     - Plain access that hits in the L1. It is only checked against the other thread's transaction (`Local conflicts in the directory`_).
    * - 1
      - 0
      - Transactional access that hits in the L1. It marks the directory.
@@ -471,7 +475,8 @@ Request fields
      - Transactional miss. It marks the directory and allocates or joins an MSHR entry.
 
 A transactional request of a thread that is not ACTIVE at the start of its
-resolve cycle is handled as a plain one (tx = 0). It marks nothing.
+resolve cycle is checked as a plain one (tx = 0) and marks nothing. With
+new = 1 it still writes its tag (`Capacity and tag writes`_).
 
 Commands
 --------
@@ -514,7 +519,7 @@ Cause codes
      - A snoop conflict, or a mark against a passed snoop.
    * - 2
      - capacity
-     - A replacing mark over an entry that the transaction had marked.
+     - A transactional request with new = 1 over an entry that the transaction had marked.
    * - 3
      - cycle
      - A nack from an older transaction while the possible-cycle flag is set.
@@ -575,7 +580,7 @@ L2 fill format
    * - [95:47]
      - Ignored.
 
-A fill for an entry that is not in use is ignored.
+A grant or nack for an entry that is not in use is ignored and not counted.
 
 Timing of effects
 =================
@@ -611,6 +616,10 @@ the state left by the steps before it:
 2. snoops of both banks, decided against the same state,
 3. commands,
 4. fills and nacks.
+
+A transaction that aborts or ends in one step has no effect in the later
+steps of that resolve cycle. It neither conflicts with a snoop nor is aborted
+by a nack.
 
 In pin terms, a snoop sees every request accepted in the same cycle or
 earlier and every command accepted strictly earlier. A command accepted in
@@ -656,23 +665,34 @@ Commands in a resolve cycle change the state of their thread as follows.
      - Answer committed 0, cause c. IDLE.
 
 A new transaction increments the transaction number (modulo 16), takes the
-command's timestamp, clears the possible-cycle flag and makes the thread
-ACTIVE. An answer is a notification with end 1. A commit or abort also
-clears the possible-cycle flag.
+command's timestamp and makes the thread ACTIVE. An answer is a notification
+with end 1. The answer to a command on an IDLE thread carries the thread's
+current transaction number.
 
 An asynchronous abort with cause c applies only to an ACTIVE thread, at most
 once per transaction. In its resolve cycle X the thread becomes DOOMED (c),
-its possible-cycle flag clears, its directory bits and MSHR transactional
-flags clear at the end of X, and a notification with end 0, committed 0 and
-cause c is sent. When several causes meet one thread in one resolve cycle,
-the notification carries the cause of the earliest step in the order of
-`Timing of effects`_, and within one step the lowest cause code. An abort
-wins over setting the possible-cycle flag in the same resolve cycle.
+its directory bits and MSHR transactional flags clear at the end of X, and a
+notification with end 0, committed 0 and cause c is sent. When several
+causes meet one thread in one resolve cycle, the notification carries the
+cause of the earliest step in the order of `Timing of effects`_, and within
+one step the lowest cause code.
 
-Notifications leave one per cycle. Those of one thread leave in the order of
-their events, and the order between threads is free. No notification is
-dropped. A notification carries the transaction number of the
-transaction concerned.
+The possible-cycle flag clears whenever the thread's transaction ends: at a
+commit, an abort command, an asynchronous abort and a begin. An abort wins
+over setting the flag in the same resolve cycle.
+
+Notifications
+-------------
+
+Notifications leave one per cycle, and none is dropped. A notification
+carries the transaction number of the transaction concerned. Those of one
+thread leave in the order of their events. The order between the threads is
+free (the design lets them take turns when both have notifications waiting,
+thread 0 first after a reset), and a check must not depend on it.
+
+Each thread's notifications wait in a queue of 16. ``core_cmd_ready`` is
+low while either queue holds more than five, which leaves room for every
+command already accepted.
 
 Requests
 ========
@@ -681,27 +701,38 @@ A request of bank b and thread t for line L, with set s = L[5:1] and way w,
 applies the rules below in its resolve cycle, in this order. The other
 thread is u.
 
-Capacity
---------
+Capacity and tag writes
+-----------------------
 
-A transactional request with new = 1 whose entry (b, s, w) holds any bit of
-either thread aborts every ACTIVE thread that has a bit on that entry, t
-included, with cause capacity.
+A request with tx = 1 and new = 1 writes its tag L[39:6] to way w of set s,
+whatever the state of t (IDLE, ACTIVE, DOOMED, or aborted by an earlier rule
+of the same resolve cycle). The word gets even parity, or inverted parity
+under a parity injection (`Parity injection`_). Every thread that was ACTIVE
+at the start of the resolve cycle and has a bit on (b, s, w) aborts with
+cause capacity, t included.
+
+The core sets new on the first request with tx = 1 for a line since the L1
+placed that line in way w, whichever thread sends it and whether or not a
+transaction is open. A line that stays in its way keeps new = 0 across
+transactions.
 
 Local conflicts in the directory
 --------------------------------
 
-A request with miss = 0 conflicts with u when u has a bit on (b, s, w) and
-the request is a store (u has R or W) or a load (u has W). The core
-guarantees that a live entry (b, s, w) holds L for a transactional request
-with new = 0 and for a plain request, so the block does not compare the tag.
-A request with new = 1 has no local conflict, because the old line on that
-entry is handled by `Capacity`_.
+A request with miss = 0 and new = 0 conflicts with u when u has a bit on
+(b, s, w) and the request is a store (u has R or W) or a load (u has W). The
+core guarantees that a live entry (b, s, w) holds L for such a request, so
+the block does not compare the tag. A request with new = 1, plain or
+transactional, has no local conflict in the directory, because the old line
+on that entry is handled by `Capacity and tag writes`_.
 
 For a transactional request, the younger of t and u aborts with cause local.
 Thread t is older than u when its timestamp is older by `Age compare`_, with
 the thread number in place of the core ID. For a plain request, u aborts with
-cause local, whatever the state of t.
+cause local, whatever the state of t. The block sees only the plain accesses
+that the core sends, and the core must send each one that hits a line while
+the other thread is in a transaction (*Flurries-CDU integration notes*,
+section The core).
 
 Local conflicts in the MSHR
 ---------------------------
@@ -725,10 +756,7 @@ Marks
 -----
 
 If t is still ACTIVE after the rules above and the request is transactional,
-t's R bit (load) or W bit (store) is set on (b, s, w). With new = 1 the tag
-L[39:6] is written to way w of set s with even parity. When a parity
-injection is armed (CTRL bit 2) the parity is inverted instead, and the
-injection disarms after this write.
+t's R bit (load) or W bit (store) is set on (b, s, w).
 
 Misses
 ------
@@ -741,6 +769,14 @@ Otherwise a new entry with the same bits is allocated if t may allocate one
 the request's checks and mark still take effect. A joined or allocated entry
 never refuses.
 
+Ways 6 and 7
+------------
+
+The L1 has six ways, so way values 6 and 7 are not expected. A request that
+carries one marks nothing, writes no tag, and gets neither the capacity nor
+the directory local check. Its passed-snoop check, its MSHR local check and
+its miss still apply.
+
 Snoop decisions
 ===============
 
@@ -748,8 +784,10 @@ A snoop of bank b for line L, with requester timestamp R and core ID Q, is
 decided in its resolve cycle against the state after the requests of that
 cycle.
 
-Thread t has a directory conflict when it is ACTIVE and a live way of set s
-holds tag L[39:6] and t's W bit (read-type snoop) or t's R or W bit
+Only a thread that is ACTIVE after the requests of the resolve cycle can
+conflict. A thread aborted by a request of the same cycle neither conflicts
+nor causes a nack. Thread t has a directory conflict when a live way of set
+s holds tag L[39:6] and t's W bit (read-type snoop) or t's R or W bit
 (write-type snoop). A way that holds any bit and whose stored tag has bad
 parity counts as holding L. Thread t has an MSHR conflict when an entry for
 L is in use with t's transactional flag, and the snoop is write-type or t's
@@ -779,8 +817,9 @@ thread aborts with cause conflict.
 
 The snoops of both banks are decided against the same state, and their
 effects then apply together. SNOOP_NACKS counts nack responses.
-PARITY_ERRORS counts snoop lookups whose set holds a live way with bad
-parity, whatever its tag.
+PARITY_ERRORS counts snoop lookups whose set, in the state after the
+requests of the resolve cycle, holds a live way with bad parity, whatever
+its tag.
 
 Age compare
 ===========
@@ -811,8 +850,8 @@ MSHR
 
 The MSHR has ``MSHR_ENTRIES`` entries, numbered from 0 in 6 bits. An entry in
 use holds a line, and for each thread a waiter bit, a store bit and a
-transactional flag. It also holds the allocating thread (its owner), a 4-bit
-retry count that saturates, and a backoff delay.
+transactional flag. It also holds the allocating thread (its owner), a
+retry count and a backoff delay.
 
 Allocation
 ----------
@@ -820,17 +859,25 @@ Allocation
 Let F be the number of free entries and n_u the number of entries in use that
 the other thread u owns. Thread t may allocate when F - max(0, 4 - n_u) >= 1,
 which keeps four entries for each thread. Bank 0's request allocates first in
-a resolve cycle. Which free entry is used is free. A new entry is ready to
-issue at once.
+a resolve cycle. A new entry is ready to issue at once.
+
+Which free entry is used is free, and a check must not depend on it. The
+design gives bank 0 the lowest free entry and bank 1 the highest (the lowest
+when bank 0 does not allocate).
 
 Issue
 -----
 
 At most one request per cycle leaves on ``l2_req``, from the entries ready to
-issue, in any order. The store bit of the request is set when any waiter has
-its store bit. The transactional bit is set when any waiter has its
+issue. The order among them is free (the design takes them round robin by
+entry number). The store bit of the request is set when any waiter has its
+store bit. The transactional bit is set when any waiter has its
 transactional flag with its thread ACTIVE, and the timestamp is then that of
 the oldest such waiter at issue (thread 0 older on equal timestamps).
+
+An entry that becomes ready to issue in resolve cycle X reaches the
+``l2_req`` pins in cycle X+3 at the earliest. A miss accepted in cycle k can
+therefore be at the pins in cycle k+6.
 
 Grants
 ------
@@ -848,23 +895,32 @@ A grant applies in its resolve cycle to the entry that it names.
    * - Shared
      - The waiters whose store bit is clear complete, with a fill notification (exclusive 0) if there is at least one. If a waiter has its store bit set, the entry stays with those waiters only and becomes ready to issue as a store. Otherwise the entry is freed.
 
-Fill notifications wait in a queue of at least four inside the block.
-``l2_fill_ready`` falls before that queue can overflow.
+Fill notifications wait in a queue of six inside the block.
+``l2_fill_ready`` falls before that queue can overflow, counting the fills
+already accepted and not yet queued. While ``core_fill_ready`` stays high,
+``l2_fill_ready`` stays high and one fill is taken per cycle.
 
 Nacks and backoff
 -----------------
 
-A nack applies to every waiter thread t of the entry that has its
-transactional flag and is ACTIVE. If the nacker (nack timestamp and core ID)
-is older than (ts of t, ``strap_core_id``) and t's possible-cycle flag is
-set, t aborts with cause cycle. If t's timestamp is far behind the nack
-timestamp, t aborts with cause age.
+A nack applies to every waiter thread t of the entry whose transactional
+flag is still set after the commands of the resolve cycle (step 3) and that
+is ACTIVE after them. A thread that ends its transaction by a command in the
+same resolve cycle is therefore not aborted by the nack, and a possible-cycle
+flag set by a snoop of the same cycle (step 2) counts. If t's timestamp is
+far behind the nack timestamp, t aborts with cause age. Otherwise, if the
+nacker (nack timestamp and core ID) is older than (ts of t,
+``strap_core_id``) and t's possible-cycle flag is set, t aborts with cause
+cycle.
 
-The entry then backs off. On its r-th nack (r = 1, 2 and so on) it waits a
-delay drawn from a linear-feedback shift register below 2^min(INIT + r - 1,
-MAX) cycles, where INIT and MAX are fields of BACKOFF, and is then ready to
-issue again. With the backoff enable (CTRL bit 1) at 0 the delay is 0.
-L2_NACKS counts nacks.
+The entry then backs off. Each nack increments its retry count, which
+saturates at 15 and restarts at 0 when the entry is allocated or reissued as
+a store after a shared grant. With r the count after the nack, the entry
+waits a delay d drawn from a linear-feedback shift register below
+2^min(INIT + r - 1, MAX) cycles, where INIT and MAX are fields of BACKOFF,
+and is ready to issue again d cycles after the nack's resolve cycle X. It
+can then reach the pins in cycle X+3+d. With the backoff enable (CTRL bit 1)
+at 0 the delay is 0. L2_NACKS counts nacks.
 
 Leaving an entry
 ----------------
@@ -921,9 +977,10 @@ Replacing mark against a snoop to the old line
 A transactional request with new = 1 replaces line Y by line L in way w of
 set s. A snoop for Y is accepted in cycle c and the request in cycle k. If
 k <= c, the threads that held Y on that entry have already aborted with cause
-capacity, and the entry gives the snoop no conflict, whether or not the new
-tag was written. If k > c, the snoop meets Y with its old bits and is decided
-on them, and the capacity aborts follow in the request's resolve cycle.
+capacity, and the entry gives the snoop no conflict. If k > c, the snoop
+meets Y with its old bits and is decided on them, and the capacity aborts
+follow in the request's resolve cycle. Both hold whatever the state of the
+thread that sends the request.
 
 Merged misses of both threads
 -----------------------------
@@ -975,13 +1032,13 @@ reset.
 
    * - Reset
      - Minimum low time
-     - Covers
+     - At the nominal clocks
    * - ``rst_mesh_n``
-     - 32 ns
-     - 30 ``clk_mesh`` cycles, and 8 ``clk_fabric`` cycles for the crossing.
+     - 30 ``clk_mesh`` cycles and 8 ``clk_fabric`` cycles, whichever is longer
+     - 32.14 ns
    * - ``rst_fabric_n``
+     - 8 ``clk_fabric`` cycles
      - 32 ns
-     - 8 ``clk_fabric`` cycles.
 
 Mesh reset
 ----------
@@ -1004,19 +1061,39 @@ After the reset both threads are DOOMED (reset) with transaction number 0 and
 a clear possible-cycle flag. A notification with end 0 and cause reset is
 sent for each thread, thread 0 first, before any other notification.
 
-While the mesh domain is in reset an AHB-Lite access gets an ERROR response
-and changes nothing.
+The fabric side learns of a mesh reset through a synchronizer. Counted in
+``clk_fabric`` edges from the falling and the rising edge of ``rst_mesh_n``,
+an access is answered by the address phase in which it is sampled:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Address phase sampled at
+     - Response
+   * - Before the 4th edge after ``rst_mesh_n`` falls
+     - Normal. An access still waiting for the mesh side when the reset reaches the fabric side ends with ERROR instead. One that ended OKAY may be undone by the reset.
+   * - From the 4th edge after the fall to the 3rd edge after the rise
+     - ERROR, with no effect.
+   * - The 4th edge after the rise
+     - ERROR or normal.
+   * - From the 5th edge after the rise
+     - Normal.
 
 Fabric reset
 ------------
 
 ``rst_fabric_n`` resets the AHB-Lite slave and the fabric half of the
-crossing. The mesh-side registers and counters keep their values. An access
-in flight may or may not complete on the mesh side, so a write may or may not
-take effect. While ``rst_fabric_n`` is low, ``ahb_hreadyout`` is 1,
-``ahb_hresp`` is OKAY and transfers are ignored. The first access after the
-reset works normally. The mesh-side ports are not affected by the fabric
-reset.
+crossing. The mesh-side registers and counters keep their values, and the
+mesh-side ports are not affected. An access in flight may or may not
+complete on the mesh side, so a write may or may not take effect.
+
+From the 3rd ``clk_fabric`` edge after ``rst_fabric_n`` falls,
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` is OKAY, and transfers get a
+zero-wait OKAY and are ignored. This lasts up to the address phase sampled
+at the 3rd edge after ``rst_fabric_n`` rises, which may be ignored or
+accepted. Transfers from the 4th edge on are accepted, and the first of them
+works normally.
 
 Registers
 =========
@@ -1024,11 +1101,40 @@ Registers
 The slave decodes ``ahb_haddr[11:0]`` and takes word accesses only. A NONSEQ
 or SEQ transfer with ``ahb_hsel`` and ``ahb_hready`` high starts an access.
 Its data phase holds ``ahb_hreadyout`` low until the mesh side answers, then
-ends with OKAY (and ``ahb_hrdata`` for a read) or with the two-cycle ERROR
-response. IDLE and BUSY transfers get a zero-wait OKAY. An access gets ERROR
-when ``ahb_hsize`` is not 2, ``ahb_haddr[1:0]`` is not 0, the address is not
-in the map, or it writes a read-only register. Accesses during a mesh reset
-are described in `Mesh reset`_.
+ends with OKAY or with the two-cycle ERROR response. IDLE and BUSY transfers
+get a zero-wait OKAY. ``ahb_hrdata`` is loaded at the end of every access
+and carries meaning only after an OKAY read.
+
+The slave checks each access in its address phase, on the fabric side, and
+answers ERROR when ``ahb_hsize`` is not 2, ``ahb_haddr[1:0]`` is not 0, the
+address is not in the map, the access writes ID or STATUS, or the mesh
+domain is in reset (`Mesh reset`_). An access that gets ERROR changes
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Wait states (``clk_fabric`` cycles)
+   * - Read, with the bus idle before it
+     - 3 or 4
+   * - Write, with the bus idle before it
+     - 4 or 5
+   * - Read or write whose address phase falls in the last cycle of the previous access's data phase
+     - 5 or 6
+   * - ERROR from the address phase checks
+     - 1, the first cycle of the two-cycle response
+   * - ERROR for an access that was waiting when a mesh reset arrived
+     - Until the reset reaches the fabric side, then the two-cycle response
+   * - IDLE or BUSY transfer
+     - 0
+
+A register write takes effect at a ``clk_mesh`` edge between its address
+phase and the end of its data phase. Its order against events of the same
+cycle is free. A counter event in the cycle of the counter's clear may be
+lost or counted, and a snoop or tag write near a CTRL write may see the old
+or the new value.
 
 .. list-table::
    :header-rows: 1
@@ -1048,7 +1154,7 @@ are described in `Mesh reset`_.
      - CTRL
      - RW
      - 0x3
-     - [0] nack enable, [1] backoff enable, [2] parity inject (writing 1 arms it, and the block clears it after the next tag write)
+     - [0] nack enable, [1] backoff enable, [2] parity inject (`Parity injection`_)
    * - 0x08
      - BACKOFF
      - RW
@@ -1098,7 +1204,7 @@ are described in `Mesh reset`_.
      - STATUS
      - RO
      -
-     - [0] thread 0 ACTIVE, [1] thread 1 ACTIVE, [2] possible-cycle flag of thread 0, [3] possible-cycle flag of thread 1, [14:8] MSHR entries in use
+     - [0] thread 0 ACTIVE, [1] thread 1 ACTIVE (0 when IDLE or DOOMED), [2] possible-cycle flag of thread 0, [3] possible-cycle flag of thread 1, [14:8] MSHR entries in use
 
 An RC register is a 16-bit counter in bits 15:0 that saturates at 0xFFFF. Any
 write clears it, whatever the write data. Two events of one counter in one
@@ -1109,3 +1215,12 @@ An ABORTS counter counts a transaction once when it ends without committing:
 at an asynchronous abort of an ACTIVE thread, at an abort command to an
 ACTIVE thread, or at a begin over an open transaction. Commands to an IDLE or
 DOOMED thread count in neither ABORTS nor COMMITS.
+
+Parity injection
+----------------
+
+Writing 1 to CTRL bit 2 arms a parity injection. Every tag write of the
+first resolve cycle with a tag write after the arming gets inverted parity,
+in both banks when both write in that cycle, and bit 2 then clears. The bit
+reads 1 while armed, and writing 0 disarms it. A CTRL write that takes effect
+in the cycle of the clear sets bit 2 to the written value.

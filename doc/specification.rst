@@ -6,7 +6,8 @@ Flurries-CDU is the transactional-memory conflict detection unit of a server
 core's L1 miss handler. It serves one core with two SMT threads, and the die
 carries one per core. The block takes two snoop lookups per cycle from the
 mesh stop without stalling, one core mark per bank per cycle, and holds up to
-``MSHR_ENTRIES`` outstanding misses to the L2 slice. It is built in ASAP7 as
+``MSHR_ENTRIES`` outstanding misses to the L2 slice (52 by default, at least
+the 48 that the throughput target needs). It is built in ASAP7 as
 one flat block of about 50,000 cells and twelve fakeregfile_32x46 macros,
 timed at the SS corner (0.63 V, 100 C) with 5% OCV, and for hold also at FF.
 
@@ -35,7 +36,7 @@ synchronizers are used only through their wrappers.
      - Contents
    * - Top
      - ``cdu`` (``cdu.sv``)
-     - Instances and the scan ports.
+     - Instances, the scan ports and the register of the core ID strap.
    * - Directory bank, two instances (``u_bank0``, ``u_bank1``)
      - ``cdu_dir_bank`` (``cdu_dir_bank.sv``)
      - Six macro wrappers (``u_way0`` to ``u_way5``), the 32 x 6 x 4 array of read and write bit flops, snoop stages S2 and S3, the mark write path and the mark bypass.
@@ -44,7 +45,7 @@ synchronizers are used only through their wrappers.
      - ``MSHR_ENTRIES`` entries, four compare ports (two snoops, two core requests), two allocations per cycle with the per-thread reservation, the issue arbiter, fill handling and backoff.
    * - Conflict resolver (``u_resolver``)
      - ``cdu_resolver`` (``cdu_resolver.sv``)
-     - Thread state, the S4 decision for both banks, the passed-snoop history, notifications and command handling.
+     - Thread state, the S4 decision for both banks, the passed-snoop history, a notification queue of 16 for each thread, and command handling.
    * - Age compare
      - ``cdu_age_compare`` (``cdu_age_compare.sv``)
      - Wraparound-safe timestamp compare with the core ID as tie break.
@@ -135,7 +136,10 @@ has the same window for allocations and joins.
 
 Bits captured in S2 belong to the transaction that was open at the capture.
 S4 counts them only while that transaction is still the thread's open one, so
-a commit, abort or begin resolved between capture and S4 masks them.
+a commit, abort or begin resolved between capture and S4 masks them. The same
+holds for a mark that the bypass replays. A mark written after the capture
+by a transaction that then ended before S4 is dropped with the transaction's
+other bits, and only marks written after the end count for the thread.
 
 The passed-snoop rule needs the line and type of each bank's acked snoops of
 the last eight resolve cycles. The resolver keeps them in a history of eight
@@ -151,15 +155,18 @@ Outline
 The die has an aspect ratio of 6 to 1, and its core, inside a margin m of
 1.08 um (four rows), holds the cells and macros at 50% starting utilization.
 The twelve macros take 12 x 6.08 um x 16.8 um = 1,225.7 um2. With A_cells the
-cell area of the synthesis at the final ``MSHR_ENTRIES``, scan cells
-included, the die width W and height H follow from::
+cell area of the synthesis at ``MSHR_ENTRIES`` = 52, scan cells included, the
+die width W and height H follow from::
 
    A_core = (A_cells + 1225.7 um2) / 0.50
    A_core = (W - 2m) * (W / 6 - 2m)
    H      = W / 6
 
-The figures are set at RTL freeze from the synthesis at the final
-``MSHR_ENTRIES``.
+The synthesis at 52 entries has 7,072.5 um2 of cells, and about 7,760 um2
+once scan flops replace its plain flops (the synchronizers keep theirs).
+A_core is then about 17,960 um2, and the die about 336 um by 56 um. The
+floorplan step computes the figures from the netlist, and they are frozen
+at RTL freeze.
 
 Regions and bands
 -----------------
@@ -213,7 +220,14 @@ Pins
      - ``ahb_*``, ``clk_*``, ``rst_*``, ``scan_*`` and ``strap_core_id``.
 
 Each port of ``snp*``, ``core_*`` and ``l2_*`` has its register beside its
-pin with no logic between, so the port budgets are spent on wire alone.
+pin with no logic between, so the port budgets are spent on wire alone. The
+ready inputs of the three output channels (``core_note_ready``,
+``core_fill_ready`` and ``l2_req_ready``) are the exception. Each drives the
+load enable of a two-entry output buffer through one multiplexer level,
+because a valid/ready output must act on ready in the cycle it arrives, so
+these buffers are placed beside their pins. ``strap_core_id`` is static but
+is timed as a mesh input, and it is registered beside the west pins, because
+it feeds the age compares in the resolver and the L2 request at mid-strip.
 Signals are routed on M1 to M7, and M8 and M9 carry power.
 
 Clocking
@@ -227,7 +241,8 @@ ports are held within 30 ps of the mean arrival.
 
 Clock gates (``cdu_clock_gate``) sit on each macro's write clock, on each
 set's row of read and write bits and on each MSHR entry, which is 76 gates
-in the banks and one per entry in the MSHR. An ICGx1_ASAP7_75t_R meets the
+in the banks and three per entry in the MSHR (control, line address and
+wake time), 156 at 52 entries. An ICGx1_ASAP7_75t_R meets the
 60 ps clock slew limit only below about 6 fF (ten flops). A macro write clock
 pin alone is 25 fF, a row of 24 bit flops about 14 fF and an MSHR entry about
 48 fF. Each gated net is therefore given to the clock tree builder as a net
@@ -327,12 +342,31 @@ register is spent from the same share.
 Size
 ----
 
-The plan is about 50,000 cells, an estimate. The first synthesis is at 48
-MSHR entries. ``MSHR_ENTRIES`` is then set within 48 to 64 to come nearest
-the planned size, and the outline follows from the synthesis at that setting.
-It is not set below 48, because 48 outstanding misses is a throughput
-target. If 48 entries already exceed the planned size, the planned size is
-corrected instead.
+The plan is about 50,000 cells. ``MSHR_ENTRIES`` is set within 48 to 64 to
+come nearest this size. It is not set below 48, because 48 outstanding
+misses is a throughput target, and the interface accepts 32 to 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``MSHR_ENTRIES``
+     - Cells after synthesis
+     - Against 50,000
+   * - 48
+     - 48,059
+     - -1,941
+   * - 50
+     - 48,613
+     - -1,387
+   * - 52
+     - 50,038
+     - +38
+
+52 entries come nearest the planned size and are the default. The outline
+is derived from the synthesis at 52 entries (`Outline`_). The cell counts do
+not depend on the macro's timing view, but every timing figure that includes
+the macro read rests on its typical-only view and is an estimate.
 
 SLVT cells make up at most 32% of the cells, in the frozen design and after
 the revision.
@@ -370,3 +404,23 @@ before the resolver's RTL is written, as described in *Flurries-CDU protocol
 models*. The testbench is written from *Flurries-CDU interface*. Its workload
 run drives both snoop channels and both request channels every cycle with 48
 misses outstanding and reports the throughput and latency figures.
+
+The models found four faults, each listed with its fix in *Flurries-CDU
+design review* (M1 to M4). Three came from the protocol model, where a
+plain access of one thread met the other thread's transaction on one line
+through the MSHR. In the first, a plain load was completed by the grant of a
+transactional store to the same line. In the second, a plain store upgraded
+a line that the other thread had read in its transaction. In the third, a
+transactional load hit while a plain store's upgrade was pending. The block
+sees such an access only when the core sends it. The core therefore sends
+every plain access that hits a line while the other thread is in a
+transaction, including one that a fill completes and a store that needed an
+upgrade, and the other thread's transaction aborts with cause local. The
+protocol model reaches the same outcome earlier. It checks a plain miss
+against the other thread's bits when the miss is sent, and aborts a
+transactional access that meets the other thread's pending plain miss for
+its line. The
+testbench replays the three cases as ``mc_plain_waiter``,
+``mc_upgrade_miss`` and ``mc_plain_store_pending``. The fourth fault came
+from the pipeline model and fixed the rule for bypassed marks in
+`Bypasses`_.
