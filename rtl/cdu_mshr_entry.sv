@@ -138,6 +138,7 @@ module cdu_mshr_entry #(
       store_stay = kept;
       tx_stay = tx_all & kept;
       state_stay = READY;
+      retry_stay = '0;
     end else if (fill_hit && fill_nack) begin
       state_stay = fill_wait ? BACKOFF : READY;
       if (retry_q != 4'hf) begin
