@@ -39,6 +39,7 @@ module cdu_l2_agent (
   int           peak = 0;
   longint       requests = 0;
   longint       fills = 0;
+  longint       fill_cycle = -1;
 
   initial begin
     l2_req_ready = 1'b0;
@@ -151,6 +152,7 @@ module cdu_l2_agent (
       if (l2_fill_valid && l2_fill_ready === 1'b1) begin
         void'(fill_queue.pop_front());
         fills++;
+        fill_cycle = cycle;
       end
       if (auto_reply) begin
         for (int i = 0; i < outstanding.size(); i++) begin

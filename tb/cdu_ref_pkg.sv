@@ -138,6 +138,13 @@ package cdu_ref_pkg;
   } issue_fields_t;
 
   typedef struct {
+    bit [39:0] line;
+    int        retry;
+    longint    bound;
+    longint    delay;
+  } backoff_t;
+
+  typedef struct {
     longint      cycle;
     int unsigned counter[12];
     bit [31:0]   ctrl;
@@ -261,6 +268,7 @@ package cdu_ref_pkg;
     longint        stat_backoff_delay[longint];
     longint        stat_issue_latency;
     string         backoff_log[$];
+    backoff_t      backoff_seen[$];
 
     function new(int entries_in, bit [6:0] core_id_in);
       entries = entries_in;
@@ -811,6 +819,8 @@ package cdu_ref_pkg;
       if (f.kind == FILL_RESERVED)
         return;
       e = dut_to_slot[f.entry];
+      if (e < 0)
+        e = only_unnamed(f.entry);
       if (e < 0 || !m_valid[e])
         return;
       case (f.kind)
@@ -860,6 +870,27 @@ package cdu_ref_pkg;
           make_ready(e, bound);
         end
       endcase
+    endfunction
+
+    // a full MSHR has every entry in use, so a fill naming the one entry not yet seen on l2_req is for the
+    // one slot that has not issued
+    function int only_unnamed(bit [5:0] dut_entry);
+      int slot;
+      if (int'(dut_entry) >= entries || used_entries() != entries)
+        return -1;
+      slot = -1;
+      for (int i = 0; i < entries; i++) begin
+        if (m_valid[i] && m_dut_entry[i] < 0) begin
+          if (slot >= 0)
+            return -1;
+          slot = i;
+        end
+      end
+      if (slot >= 0) begin
+        m_dut_entry[slot] = dut_entry;
+        dut_to_slot[dut_entry] = slot;
+      end
+      return slot;
     endfunction
 
     function void push_fill_note(bit [39:0] line, bit [1:0] threads, bit exclusive);
@@ -997,6 +1028,14 @@ package cdu_ref_pkg;
           stat_backoff_delay[m_bound[e]] = delay;
         backoff_log.push_back($sformatf("line %h nack %0d bound %0d: reissue %0d cycles after the nack, %0d idle",
                                         line, m_retry[e], m_bound[e], delay, m_idle[e]));
+        begin
+          backoff_t seen;
+          seen.line = line;
+          seen.retry = m_retry[e];
+          seen.bound = m_bound[e];
+          seen.delay = delay;
+          backoff_seen.push_back(seen);
+        end
         // the delay is below the bound; the design's own issue latency and busy bus cycles come on top
         if (stat_issue_latency > 0 && m_idle[e] > stat_issue_latency + m_bound[e] - 2)
           return $sformatf("line %h reissued after %0d idle cycles following nack %0d: bound %0d, issue latency %0d",

@@ -4,12 +4,14 @@ module cdu_tb;
 
   import cdu_ref_pkg::*;
 
-  localparam bit [6:0] CORE_ID = 7'd37;
   localparam bit [6:0] OLDER_CORE = 7'd10;
   localparam bit [6:0] YOUNGER_CORE = 7'd90;
   localparam real FABRIC_PERIOD = 4.0;
   localparam int MESH_RESET_CYCLES = 30;
   localparam int FABRIC_RESET_CYCLES = 8;
+
+  // static strap, set per run before the first clock edge
+  logic [6:0] core_strap = 7'd37;
 
   // clocks and resets
   real mesh_period = 1.0714;
@@ -78,7 +80,7 @@ module cdu_tb;
     .scan_en             (1'b0),
     .scan_in             (16'd0),
     .scan_out            (scan_out),
-    .strap_core_id       (CORE_ID),
+    .strap_core_id       (core_strap),
     .snp0_valid          (snp0_valid),
     .snp0_ready          (snp0_ready),
     .snp0_addr           (snp0_addr),
@@ -227,7 +229,7 @@ module cdu_tb;
   cdu_checker u_chk (
     .clk_mesh            (clk_mesh),
     .rst_mesh_n          (rst_mesh_n),
-    .strap_core_id       (CORE_ID),
+    .strap_core_id       (core_strap),
     .snp0_valid          (snp0_valid),
     .snp0_ready          (snp0_ready),
     .snp0_addr           (snp0_addr),
@@ -341,9 +343,10 @@ module cdu_tb;
     return {tag, set[4:0], bank[0]};
   endfunction
 
+  // an odd multiplier spreads the serial over every tag bit and keeps the lines distinct
   function automatic bit [39:0] fresh_line(int bank);
     miss_serial++;
-    return line_of(bank, int'(miss_serial % 32), 34'h2_0000_0000 | 34'(miss_serial));
+    return line_of(bank, int'(miss_serial % 32), {1'b1, 33'(miss_serial * 64'h1_9E37_79B9)});
   endfunction
 
   // stimulus helpers
@@ -490,8 +493,10 @@ module cdu_tb;
     longint from_cycle;
     int response;
     bit expect_error;
+    int waits;
     from_cycle = u_chk.cycle;
     u_ahb.transfer(write, addr, data, size, 2'b10, rdata, response);
+    waits = u_ahb.wait_cycles;
     // back on the mesh decision point, so that the next stimulus keeps its cycle
     step();
     if (u_ahb.protocol_error != "")
@@ -502,7 +507,14 @@ module cdu_tb;
     if (response != (expect_error ? 1 : 0)) begin
       u_chk.fail($sformatf("AHB %s at %03h size %0d: response %0d, expected %s", write ? "write" : "read",
                            addr, size, response, expect_error ? "ERROR" : "OKAY"));
-    end else if (!expect_error) begin
+    end else if (expect_error && waits != 1) begin
+      u_chk.fail($sformatf("AHB %s at %03h size %0d: ERROR after %0d wait states, the address phase check gives 1",
+                           write ? "write" : "read", addr, size, waits));
+    end else if (!expect_error && (waits < (write ? 4 : 3) || waits > (write ? 5 : 4))) begin
+      u_chk.fail($sformatf("AHB %s at %03h: OKAY after %0d wait states, expected %s", write ? "write" : "read",
+                           addr, waits, write ? "4 or 5" : "3 or 4"));
+    end
+    if (response == (expect_error ? 1 : 0) && !expect_error) begin
       if (write)
         u_chk.model.reg_write(addr, data);
       else
@@ -623,7 +635,7 @@ module cdu_tb;
     end
     kind[0] = $urandom_range(99) < write_percent;
     kind[1] = $urandom_range(99) < plain_percent;
-    do core = 7'($urandom); while (core == CORE_ID);
+    do core = 7'($urandom); while (core == core_strap);
     u_drv.push_snoop(line, kind, core, snoop_ts(far_percent));
   endfunction
 
@@ -1712,6 +1724,259 @@ module cdu_tb;
     u_chk.end_case();
   endtask
 
+  // both banks miss for one thread in one resolve cycle, at and one past the edge of the other thread's
+  // reserve, with the resolve cycle before freeing one of the thread's entries, changing nothing, or
+  // allocating one or two more
+  task automatic case_reservation_edges();
+    u_chk.begin_case("mshr_reservation_edges");
+    reset_all();
+    for (int t = 0; t < 2; t++) begin
+      for (int prior = 0; prior < 4; prior++) begin
+        for (int extra = 0; extra < 2; extra++) begin
+          int owned;
+          owned = u_chk.entries - 6 + extra;
+          fill_mshr(!t, 2 * t, 0, 1'b0);
+          fill_mshr(t, owned + (prior == 0 ? 1 : 0) - (prior >= 2 ? prior - 1 : 0), 1, 1'b0);
+          step(12);
+          if (prior == 0) begin
+            void'(u_l2.reply(filled[0], FILL_EXCLUSIVE));
+          end else if (prior >= 2) begin
+            u_drv.push_request(fresh_line(0), t, 1'b0, 1'b0, 1'b1, 3'd4, 1'b0);
+            if (prior == 3)
+              u_drv.push_request(fresh_line(1), t, 1'b0, 1'b0, 1'b1, 3'd4, 1'b0);
+          end
+          step();
+          u_drv.push_request(fresh_line(0), t, 1'b0, 1'b0, 1'b1, 3'd2, 1'b0);
+          u_drv.push_request(fresh_line(1), t, 1'b1, 1'b0, 1'b1, 3'd3, 1'b0);
+          step(8);
+          if (u_chk.model.stat_refusals - refusals_at_start != extra)
+            u_chk.fail($sformatf("scenario: %0d refusals at the reserve edge, case wants %0d",
+                                 u_chk.model.stat_refusals - refusals_at_start, extra));
+          reg_check(REG_STATUS);
+          reg_check(REG_REFUSALS);
+          step(10);
+          u_l2.reply_all(FILL_EXCLUSIVE);
+          settle(2000);
+          mark_start();
+        end
+      end
+    end
+    reg_check(REG_STATUS);
+    u_chk.end_case();
+  endtask
+
+  // a transactional snoop 2^30 ahead of a conflicting thread, on each bank and for each thread: the thread
+  // aborts with cause age and takes no part in the decision, so the snoop is acked
+  task automatic case_far_behind_each_side();
+    u_chk.begin_case("far_behind_each_side");
+    reset_all();
+    for (int i = 0; i < 8; i++) begin
+      int b, t;
+      bit [39:0] x;
+      b = i % 2;
+      t = (i / 2) % 2;
+      x = line_of(b, 7, 34'h1F40 + 34'(i % 4));
+      command(OP_BEGIN, t, 32'h1000_0000);
+      command(OP_BEGIN, !t, 32'h1000_0000);
+      mark(t, x, 5, i >= 4, !tag_is(b, 7, 5, x));
+      step(4);
+      snoop(x, i >= 4 ? SNOOP_TX_READ : SNOOP_TX_WRITE, YOUNGER_CORE, 32'h5000_0000 + 32'(i));
+      step(6);
+      expect_thread(t, THREAD_DOOMED, CAUSE_AGE);
+      command(OP_COMMIT, 0);
+      command(OP_COMMIT, 1);
+    end
+    settle();
+    if (case_nacks() != 0)
+      u_chk.fail("scenario: a snoop was nacked");
+    u_chk.end_case();
+  endtask
+
+  // the nacker's core id decides between equal timestamps, and between timestamps 2^31 apart
+  task automatic case_nack_core_tie();
+    bit [39:0] x, y;
+    bit [6:0] below, above;
+    int entry;
+    u_chk.begin_case("nack_core_tie");
+    reset_all();
+    below = core_strap - 7'd1;
+    above = core_strap + 7'd1;
+    for (int t = 0; t < 2; t++) begin
+      bit [31:0] own_ts;
+      own_ts = 32'd100 + 32'(t);
+      x = line_of(1, 29, 34'h1710 + 34'(t));
+      y = fresh_line(t);
+      // thread t yields to an older snoop while the other thread holds, which sets t's flag
+      command(OP_BEGIN, t, own_ts);
+      command(OP_BEGIN, !t, 32'd10);
+      mark(!t, x, 1, 1'b0, !tag_is(1, 29, 1, x));
+      mark(t, x, 1, 1'b0, 1'b0);
+      step(4);
+      snoop(x, SNOOP_TX_WRITE, OLDER_CORE, 32'd50);
+      step(6);
+      if (!u_chk.model.pcycle[t])
+        u_chk.fail($sformatf("scenario: thread %0d has no possible-cycle flag", t));
+      miss(t, y, 2, 1'b0, 1'b1, !tag_is(t, y[5:1], 2, y));
+      l2_reply(y, FILL_NACK, own_ts, above);
+      step(6);
+      expect_thread(t, THREAD_ACTIVE);
+      wait_issue(y, entry, 300);
+      l2_reply(y, FILL_NACK, own_ts + 32'h8000_0000, above);
+      step(6);
+      expect_thread(t, THREAD_ACTIVE);
+      wait_issue(y, entry, 300);
+      l2_reply(y, FILL_NACK, t ? own_ts + 32'h8000_0000 : own_ts, below);
+      step(6);
+      expect_thread(t, THREAD_DOOMED, CAUSE_CYCLE);
+      wait_issue(y, entry, 300);
+      l2_reply(y, FILL_EXCLUSIVE);
+      command(OP_COMMIT, 0);
+      command(OP_COMMIT, 1);
+      settle();
+    end
+    u_chk.end_case();
+  endtask
+
+  // a grant that names the last free entry, accepted with the miss that allocates it or one cycle later, so
+  // that it resolves in the allocation's resolve cycle or the next
+  task automatic case_grant_on_allocation(int lag, string name);
+    bit [39:0] z;
+    bit named[64];
+    int free_entry;
+    u_chk.begin_case(name);
+    reset_all();
+    fill_mshr(1, 4, 0, 1'b0);
+    fill_mshr(0, u_chk.entries - 5, 2, 1'b0);
+    step(12);
+    if (u_l2.outstanding.size() != u_chk.entries - 1)
+      u_chk.fail($sformatf("scenario: %0d misses outstanding, case wants %0d", u_l2.outstanding.size(),
+                           u_chk.entries - 1));
+    foreach (named[e])
+      named[e] = 1'b0;
+    foreach (u_l2.outstanding[i])
+      named[u_l2.outstanding[i].entry] = 1'b1;
+    free_entry = -1;
+    for (int e = 0; e < u_chk.entries; e++)
+      if (!named[e])
+        free_entry = e;
+    z = fresh_line(0);
+    u_drv.push_request(z, 0, 1'b0, 1'b0, 1'b1, 3'd4, 1'b0);
+    if (lag > 0)
+      step(lag);
+    u_l2.push_raw(6'(free_entry), FILL_EXCLUSIVE);
+    step();
+    if (u_l2.fill_cycle - u_drv.request_cycle[0] != lag)
+      u_chk.fail($sformatf("scenario: miss accepted in cycle %0d, grant in cycle %0d", u_drv.request_cycle[0],
+                           u_l2.fill_cycle));
+    step(20);
+    reg_check(REG_STATUS);
+    u_l2.reply_all(FILL_EXCLUSIVE);
+    settle(2000);
+    reg_check(REG_STATUS);
+    u_chk.end_case();
+  endtask
+
+  // with INIT 0 the r-th nack of an entry waits below 2^(r-1): the delays must grow with the count, and the
+  // count restarts when a shared grant leaves a store waiting
+  task automatic case_backoff_growth();
+    localparam int LINES = 8;
+    localparam int NACKS = 10;
+    bit [39:0] lines[LINES];
+    bit [39:0] z;
+    int entry;
+    longint longest[LINES];
+    u_chk.begin_case("backoff_growth");
+    reset_all();
+    reg_write(REG_BACKOFF, 32'h0000_0F00);
+    u_chk.model.backoff_seen.delete();
+    for (int i = 0; i < LINES; i++) begin
+      lines[i] = fresh_line(i % 2);
+      miss(i % 2, lines[i], i % 6, 1'b0, 1'b0, 1'b0);
+    end
+    for (int r = 0; r < NACKS; r++)
+      for (int i = 0; i < LINES; i++) begin
+        wait_issue(lines[i], entry, 2000);
+        void'(u_l2.reply(lines[i], FILL_NACK, 32'd5, OLDER_CORE));
+      end
+    for (int i = 0; i < LINES; i++) begin
+      wait_issue(lines[i], entry, 2000);
+      void'(u_l2.reply(lines[i], FILL_EXCLUSIVE));
+    end
+    settle(3000);
+    // the draws below bounds of 32 and more, less the issue latency and a few cycles of other lines' requests
+    for (int i = 0; i < LINES; i++) begin
+      longest[i] = 0;
+      foreach (u_chk.model.backoff_seen[k])
+        if (u_chk.model.backoff_seen[k].line == lines[i] && u_chk.model.backoff_seen[k].bound >= 32 &&
+            u_chk.model.backoff_seen[k].delay - u_chk.model.stat_issue_latency > longest[i])
+          longest[i] = u_chk.model.backoff_seen[k].delay - u_chk.model.stat_issue_latency;
+      if (longest[i] < 12)
+        u_chk.fail($sformatf("line %h: longest backoff %0d cycles over nacks with bounds of 32 to %0d",
+                             lines[i], longest[i], 1 << (NACKS - 1)));
+    end
+
+    // a load and a store wait on z, and after the shared grant the store reissues with the count at 0
+    z = fresh_line(1);
+    miss(0, z, 1, 1'b0, 1'b0, 1'b0);
+    wait_issue(z, entry);
+    miss(1, z, 2, 1'b1, 1'b0, 1'b0);
+    step(6);
+    for (int r = 0; r < 6; r++) begin
+      l2_reply(z, FILL_NACK, 32'd5, OLDER_CORE);
+      wait_issue(z, entry, 2000);
+    end
+    l2_reply(z, FILL_SHARED);
+    for (int r = 0; r < 4; r++) begin
+      wait_issue(z, entry, 2000);
+      l2_reply(z, FILL_NACK, 32'd5, OLDER_CORE);
+    end
+    wait_issue(z, entry, 2000);
+    l2_reply(z, FILL_EXCLUSIVE);
+    settle();
+    reg_check(REG_L2_NACKS);
+    reg_write(REG_BACKOFF, 32'h0000_0A02);
+    u_chk.end_case();
+  endtask
+
+  // the first mark on a word written with bad parity, and a snoop of its set in the same resolve cycle or
+  // just after: the lookup counts the parity error and the bad way holds the snooped line
+  task automatic case_parity_first_mark();
+    u_chk.begin_case("parity_first_mark");
+    reset_all();
+    command(OP_COMMIT, 0);
+    command(OP_COMMIT, 1);
+    for (int i = 0; i < 16; i++) begin
+      int b, t, writer, gap, s, w;
+      bit [39:0] line, other;
+      b = i % 2;
+      t = (i / 2) % 2;
+      gap = (i < 8) ? 0 : i / 4 - 1;
+      writer = (i / 4 == 1) ? !t : t;
+      s = 1 + i;
+      w = i % 6;
+      line = line_of(b, s, 34'h1F00 + 34'(i));
+      other = line_of(b, s, 34'h1F80 + 34'(i));
+      reg_write(REG_CTRL, 32'h7);
+      // placed outside a transaction, so the bad word holds no bit yet
+      mark(writer, line, w, 1'b0, 1'b1);
+      step(4);
+      command(OP_BEGIN, t, 32'd1000 + 32'(i));
+      u_drv.push_request(line, t, 1'b0, 1'b1, 1'b0, 3'(w), 1'b0);
+      if (gap > 0)
+        step(gap);
+      u_drv.push_snoop(other, SNOOP_TX_WRITE, YOUNGER_CORE, 32'd5000);
+      step(8);
+      if (case_nacks() != i + 1)
+        u_chk.fail($sformatf("scenario: %0d nacks after %0d snoops", case_nacks(), i + 1));
+      reg_check(REG_PARITY_ERRORS);
+      command(OP_COMMIT, t);
+    end
+    settle();
+    reg_check(REG_PARITY_ERRORS);
+    reg_check(REG_SNOOP_NACKS);
+    u_chk.end_case();
+  endtask
+
   // cases: registers
   task automatic case_reg_reset_values();
     bit [11:0] regs[12];
@@ -2041,6 +2306,9 @@ module cdu_tb;
     case_mc_plain_waiter();
     case_mc_upgrade_miss();
     case_mc_plain_store_pending();
+    case_parity_first_mark();
+    case_nack_core_tie();
+    case_far_behind_each_side();
   endtask
 
   task automatic run_ordering();
@@ -2065,6 +2333,11 @@ module cdu_tb;
     case_backoff_limits();
     case_pcycle_nack();
     case_ignored_fills();
+    case_reservation_edges();
+    case_nack_core_tie();
+    case_grant_on_allocation(1, "grant_after_allocation");
+    case_backoff_growth();
+    case_grant_on_allocation(0, "grant_in_allocation_cycle");
   endtask
 
   task automatic run_regs();
@@ -2196,7 +2469,10 @@ module cdu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    $display("cdu_tb: test %s seed %0d mesh period %.4f ns", test_name, seed, mesh_period);
+    // some runs take an even strap, so that both values of its low bits reach the id fields
+    if (test_name inside {"mshr", "regs"} || (test_name == "random" && seed % 2 == 0))
+      core_strap = 7'd38;
+    $display("cdu_tb: test %s seed %0d mesh period %.4f ns core id %0d", test_name, seed, mesh_period, core_strap);
 
     test_known = test_name inside {"workload", "directed", "ordering", "mshr", "regs", "reset_mesh",
                                    "reset_fabric", "reset_both", "random"};
