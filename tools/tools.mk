@@ -1,3 +1,3 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
-LAYOUT = laypnr -exit
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit
 EQUIVALENCE = tools/equivalence.sh
