@@ -2,7 +2,7 @@ include tools/tools.mk
 
 TOP := cdu
 THREADS := 4
-MSHR_ENTRIES ?= 48
+MSHR_ENTRIES ?= 52
 UTILIZATION ?= 50
 ASPECT ?= 6
 PLACE_DENSITY ?= 0.60
@@ -18,11 +18,16 @@ export THREADS FLOW_HOME
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci check check-func check-shift early equivalence timing FORCE
+.PHONY: synth floorplan place cts route final gds handoff layout-image signoff ci check check-func check-shift early equivalence timing FORCE
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/4_pdn.odb
 place: $(FLOW)/6_detail_place.odb
+cts: $(FLOW)/8_cts_repair.odb
+route: $(FLOW)/10_detail_route.odb
+final: $(FLOW)/final.def
+gds: $(FLOW)/final.gds
+layout-image: $(FLOW)/layout.png
 ci: check early equivalence
 
 # content stamps: a stage runs again only when the bytes of its inputs or its settings change
@@ -73,7 +78,7 @@ $(FLOW)/5_global_place.stamp: $(FLOW)/4_pdn.odb FORCE
 	$(call stamp,$< $(FLOW)/synth/synchronizers.txt flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY))
 
 $(FLOW)/5_global_place.odb: $(FLOW)/5_global_place.stamp
-	$(LAYOUT_ENV) PLACE_DENSITY=$(PLACE_DENSITY) IN=$(FLOW)/4_pdn.odb OUT=$@ DEF=$(FLOW)/5_global_place.def \
+	$(LAYOUT_ENV) PLACE_DENSITY=$(PLACE_DENSITY) IN=$(FLOW)/4_pdn.odb OUT=$@ DEF=$(FLOW)/5_global_place.def CHAINS=$(FLOW)/scan_chains.txt \
 	    $(LAYOUT) flow/global_place.tcl > $(FLOW)/5_global_place.log 2>&1
 
 $(FLOW)/6_detail_place.stamp: $(FLOW)/5_global_place.odb FORCE
@@ -82,6 +87,118 @@ $(FLOW)/6_detail_place.stamp: $(FLOW)/5_global_place.odb FORCE
 $(FLOW)/6_detail_place.odb: $(FLOW)/6_detail_place.stamp
 	$(LAYOUT_ENV) IN=$(FLOW)/5_global_place.odb OUT=$@ DEF=$(FLOW)/6_detail_place.def \
 	    $(LAYOUT) flow/detail_place.tcl > $(FLOW)/6_detail_place.log 2>&1
+
+# clock tree and its timing repair
+# The script builds the trunk and its taps, and the tree builder the subtrees below them.
+CORNERS := slow fast
+CTS_SETTINGS = CTS_TAP_PITCH=50 CTS_TRUNK_REACH=70 CTS_TRUNK_LAYERS=M6-M7 \
+    CTS_TRUNK_BUFFER=BUFx24_ASAP7_75t_R CTS_GATE_BUFFER=BUFx12f_ASAP7_75t_R CTS_MACRO_BUFFER=BUFx12f_ASAP7_75t_R \
+    CTS_BUFFERS="BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R" \
+    CTS_SIZES="BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24" \
+    CTS_MAX_SLEW=40 CTS_SLEW_AIM=50 CTS_SLEW_LIMIT=60 CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=20 CTS_MAX_SKEW=30 \
+    CTS_BUFFER_DISTANCE=15
+REPAIR_SETTINGS = SETUP_MARGIN=10 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=30
+ROUTE_SETTINGS = ROUTE_ADJUST_M2=0.4 ROUTE_ADJUST_M3=0.3 ROUTE_ADJUST_M4=0.1 ROUTE_ITERATIONS=100 ROUTE_THREADS=8
+TIMED_ENV = $(LAYOUT_ENV) CORNERS="$(CORNERS)"
+
+$(FLOW)/7_clock_tree.stamp: $(FLOW)/6_detail_place.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/clock_tree.tcl tools/layout_hooks.tcl $(SDC_FILES),$(CORNERS) $(CTS_SETTINGS))
+
+$(FLOW)/7_clock_tree.odb: $(FLOW)/7_clock_tree.stamp
+	$(TIMED_ENV) $(CTS_SETTINGS) IN=$(FLOW)/6_detail_place.odb OUT=$@ $(LAYOUT) flow/clock_tree.tcl > $(FLOW)/7_clock_tree.log 2>&1
+
+$(FLOW)/8_cts_repair.stamp: $(FLOW)/7_clock_tree.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/cts_repair.tcl $(SDC_FILES),$(CORNERS) $(REPAIR_SETTINGS))
+
+$(FLOW)/8_cts_repair.odb: $(FLOW)/8_cts_repair.stamp
+	$(TIMED_ENV) $(REPAIR_SETTINGS) IN=$(FLOW)/7_clock_tree.odb OUT=$@ $(LAYOUT) flow/cts_repair.tcl > $(FLOW)/8_cts_repair.log 2>&1
+
+# routing
+$(FLOW)/9_global_route.stamp: $(FLOW)/8_cts_repair.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/global_route.tcl $(SDC_FILES),$(CORNERS) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS))
+
+$(FLOW)/9_global_route.odb: $(FLOW)/9_global_route.stamp
+	$(TIMED_ENV) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) CONGESTION=$(FLOW)/9_congestion.rpt IN=$(FLOW)/8_cts_repair.odb OUT=$@ \
+	    $(LAYOUT) flow/global_route.tcl > $(FLOW)/9_global_route.log 2>&1
+
+$(FLOW)/10_detail_route.stamp: $(FLOW)/9_global_route.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl tools/layout_hooks.tcl,$(CORNERS) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS))
+
+$(FLOW)/10_detail_route.odb: $(FLOW)/10_detail_route.stamp
+	$(TIMED_ENV) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) VIOLATIONS=$(FLOW)/10_violations.rpt IN=$(FLOW)/9_global_route.odb OUT=$@ \
+	    $(LAYOUT) flow/detail_route.tcl > $(FLOW)/10_detail_route.log 2>&1
+
+# fill, and the database, DEF and netlist for sign-off
+$(FLOW)/final.stamp: $(FLOW)/10_detail_route.odb FORCE
+	$(call stamp,$< flow/setup.tcl flow/finish.tcl $(SDC_FILES),$(CORNERS))
+
+$(FLOW)/final.def: $(FLOW)/final.stamp
+	$(TIMED_ENV) IN=$(FLOW)/10_detail_route.odb OUT=$(FLOW)/final.odb DEF=$@.new NETLIST=$(FLOW)/final.v SPEF=$(FLOW)/final.spef \
+	    $(LAYOUT) flow/finish.tcl > $(FLOW)/final.log 2>&1
+	mv $@.new $@
+
+# GDS: the routed DEF merged with the cells' layouts
+# The macro's view has no layout, so its cell is left empty as the platform allows.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	    -rd empty='fakeregfile_.*' -rd top=$(TOP) -rd routed=$< -rd out=$@.new -r flow/gds.py > $(FLOW)/gds.log 2>&1
+	mv $@.new $@
+
+# hand-off views
+# Each corner's Liberty and SPEF come from a session of their own, since with several corners loaded a view can take another corner's delays.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow typical fast
+
+handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+
+$(HANDOFF)/$(TOP).gds: $(FLOW)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(FLOW)/final.def
+	@mkdir -p $(@D)
+	cp $(FLOW)/final.v $@
+
+$(HANDOFF)/constraints/cdu_func.sdc: $(SDC_FILES)
+	@mkdir -p $(@D)
+	for sdc in $(SDC_FILES); do grep -v '^set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_func.sdc &: $(HANDOFF)/$(TOP)_slow.lib flow/handoff_sdc.tcl
+	$(LAYOUT_ENV) SPEF=$(HANDOFF)/$(TOP)_slow.spef IN=$(FLOW)/final.odb OUT=$(HANDOFF)/$(TOP)_func.sdc LEF=$(HANDOFF)/$(TOP).lef \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF)/func_sdc.log 2>&1
+
+$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow.lib flow/handoff_sdc.tcl
+	$(LAYOUT_ENV) SDC=$(SHIFT_SDC) SPEF=$(HANDOFF)/$(TOP)_slow.spef IN=$(FLOW)/final.odb OUT=$@ \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF)/shift_sdc.log 2>&1
+
+$(HANDOFF)/$(TOP)_%.lib: $(FLOW)/final.def $(HANDOFF)/constraints/cdu_func.sdc flow/handoff_views.tcl
+	$(LAYOUT_ENV) CORNERS=$* SDC=$(HANDOFF)/constraints/cdu_func.sdc IN=$(FLOW)/final.odb SPEF=$(HANDOFF)/$(TOP)_$*.spef \
+	    LIBRARY=$(TOP)_$* TOP=$(TOP) LIBERTY=$@ $(LAYOUT) flow/handoff_views.tcl > $(HANDOFF)/$*_views.log 2>&1
+
+# picture of the whole strip
+$(FLOW)/layout.png: $(FLOW)/final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(GDS_LEFS)" DEF=$< IMAGE=$(abspath $@) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(FLOW)/layout_image.log 2>&1
+
+# sign-off, then the project's own checks on the final layout
+# A whole run takes over 20 minutes and up to 30 GB, so only one may run at a time.
+CHECK_FINAL_DEF := $(FLOW)/final.def
+CHECK_FINAL_NETLIST := $(FLOW)/final.v
+CHECK_SPEF_slow := $(HANDOFF)/$(TOP)_slow.spef
+CHECK_SPEF_typical := $(HANDOFF)/$(TOP)_typical.spef
+CHECK_SPEF_fast := $(HANDOFF)/$(TOP)_fast.spef
+-include scripts/checks.mk
+
+signoff: $(FLOW)/final.gds handoff
+	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
 
 # slow-corner timing of the placed design
 timing: $(FLOW)/6_detail_place.odb

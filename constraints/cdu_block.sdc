@@ -66,8 +66,9 @@ budget $mesh $mesh_period $other_share [concat scan_en $mesh_chains]
 budget $fabric $fabric_period $other_share {scan_in[15] scan_out[15]}
 
 # resets
-budget $mesh $mesh_period $other_share {rst_mesh_n}
-budget $fabric $fabric_period $other_share {rst_fabric_n}
+# Their delay outside counts from the ideal clock edge, not from the mean arrival, because the bound below ignores clock latency and a reference pin would add the tree's latency to the launch alone.
+budget [list -clock clk_mesh] $mesh_period $other_share {rst_mesh_n}
+budget [list -clock clk_fabric] $fabric_period $other_share {rst_fabric_n}
 
 # rst_mesh_n and rst_fabric_n are asynchronous at the pins and reach only the first stage of their own reset synchronizer. Each is bounded to one period of its domain, and has no hold check because the pin keeps no phase to either clock.
 set_max_delay -ignore_clock_latency $mesh_period -from [get_ports rst_mesh_n]

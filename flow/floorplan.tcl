@@ -80,6 +80,7 @@ foreach {name from to} $regions {
 set channel 10.0
 set back_gap 2.0
 set halo 1.0
+set mouth 4.0
 set macro_width 6.08
 set macro_height 16.8
 set macro_y [expr {$core_y + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
@@ -98,7 +99,8 @@ foreach bank {bank0 bank1} {
         place_macro -macro_name [$left getName] -location [list $x $macro_y] -orientation MY
         set x [expr {$x + $macro_width + $channel}]
         place_macro -macro_name [$right getName] -location [list $x $macro_y] -orientation R0
-        set channel_box [list [expr {$x - $channel + 2 * $halo}] $macro_y [expr {$x - 2 * $halo}] [expr {$macro_y + $macro_height}]]
+        set channel_box [list [expr {$x - $channel + 2 * $halo}] [expr {$macro_y - $mouth}] \
+            [expr {$x - 2 * $halo}] [expr {$macro_y + $macro_height + $mouth}]]
         dict lappend channels $bank $channel_box
         set x [expr {$x + $macro_width + $back_gap}]
     }
@@ -118,10 +120,34 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x $halo -halo_width_y $halo
 
 # room for hold buffers
-# Every macro input needs a few hold buffers at its pin, so the channels are kept at most half full. The limit stops short of the row ends, whose end caps are fixed.
+# Every macro input needs a few hold buffers at its pin, so the channels are kept at most half full. The limit reaches 4 um past the macro row at both ends, because global routing overflowed at the channel mouths where the pins' wires turn. Fixed cells may not lie under a limit, so each box is cut into strips between the end caps and taps inside it.
+proc fixed_columns {box} {
+    lassign $box x1 y1 x2 y2
+    set columns {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isBlock] || ![$inst isFixed]} continue
+        set cell [$inst getBBox]
+        set left [expr {[$cell xMin] / double($::unit)}]
+        set right [expr {[$cell xMax] / double($::unit)}]
+        set bottom [expr {[$cell yMin] / double($::unit)}]
+        set top [expr {[$cell yMax] / double($::unit)}]
+        if {$right > $x1 && $left < $x2 && $top > $y1 && $bottom < $y2} {
+            lappend columns [list $left $right]
+        }
+    }
+    lsort -real -index 0 $columns
+}
 dict for {bank boxes} $channels {
     foreach box $boxes {
-        create_blockage -region $box -max_density 50
+        lassign $box x1 y1 x2 y2
+        set from $x1
+        foreach column [concat [fixed_columns $box] [list [list $x2 $x2]]] {
+            lassign $column left right
+            if {$left - $from > 0.5} {
+                create_blockage -region [list $from $y1 $left $y2] -max_density 50
+            }
+            set from [expr {max($from, $right)}]
+        }
     }
 }
 

@@ -19,7 +19,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 25.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8}
+# The stacks from M5 to M8 keep M6 at its minimum width and spread their cuts to 114 nm, because the deck limits the width of M6 across the M8 strap and the spacing of V6. M7 keeps its full pad, which V7 needs for its enclosure.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6}
 
 # The default vias stand too close for the deck, so V8 cuts are spread to 114 nm.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -80,6 +80,12 @@ proc stitch {block chain flops} {
     [$buffer findITerm Y] connect $out
 }
 
+# chain list for the shift simulation: number, clock, length and whether the chain inverts, which every QN link does
+proc record_chain {chain clock flops} {
+    lappend ::chain_lines [list $chain $clock [llength $flops] [expr {[llength $flops] % 2}]]
+}
+set chain_lines {}
+
 set mesh [lmap entry [lsort -real -index 0 [lmap inst [clock_domain_flops clk_mesh] { list [lindex [$inst getLocation] 0] $inst }]] { lindex $entry 1 }]
 set fabric [location_order [clock_domain_flops clk_fabric] $band]
 
@@ -89,9 +95,16 @@ for {set chain 0} {$chain < $mesh_chains} {incr chain} {
     set last [expr {($chain + 1) * $count / $mesh_chains - 1}]
     set slice [location_order [lrange $mesh $first $last] $band]
     stitch $block $chain $slice
+    record_chain $chain clk_mesh $slice
     puts "scan chain $chain: [llength $slice] mesh flops"
 }
 stitch $block $mesh_chains $fabric
+record_chain $mesh_chains clk_fabric $fabric
+if {[info exists ::env(CHAINS)]} {
+    set file [open $::env(CHAINS) w]
+    puts $file [join $chain_lines \n]
+    close $file
+}
 puts "scan chain $mesh_chains: [llength $fabric] fabric flops"
 
 # drop the tie cells and buffers that only held the scan outputs low
