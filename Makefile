@@ -1,4 +1,5 @@
 include tools/tools.mk
+.DEFAULT_GOAL := gds
 
 TOP := cdu
 THREADS := 4
@@ -18,7 +19,7 @@ export THREADS FLOW_HOME
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final gds handoff layout-image signoff ci check check-func check-shift early equivalence timing FORCE
+.PHONY: synth floorplan place cts route final gds handoff layout-image signoff ci ci-function check check-func check-shift early equivalence timing FORCE
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/4_pdn.odb
@@ -28,7 +29,8 @@ route: $(FLOW)/10_detail_route.odb
 final: $(FLOW)/final.def
 gds: $(FLOW)/final.gds
 layout-image: $(FLOW)/layout.png
-ci: check early equivalence
+ci: ci-function place check early equivalence
+	$(MAKE) --no-print-directory check-floorplan check-selftest
 
 # content stamps: a stage runs again only when the bytes of its inputs or its settings change
 define stamp
@@ -204,6 +206,10 @@ signoff: $(FLOW)/final.gds handoff
 timing: $(FLOW)/6_detail_place.odb
 	IN=$< SDC=$(FUNC_SDC) $(LAYOUT) flow/report_timing.tcl > $(FLOW)/6_detail_place_timing.txt 2>&1
 	grep -E "^(worst slack|tns)" $(FLOW)/6_detail_place_timing.txt
+
+# bench, coverage and mutants on the RTL
+ci-function:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # checks of the globally placed design
 check: check-func check-shift
