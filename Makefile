@@ -196,6 +196,7 @@ CHECK_SPEF_slow := $(HANDOFF)/$(TOP)_slow.spef
 CHECK_SPEF_typical := $(HANDOFF)/$(TOP)_typical.spef
 CHECK_SPEF_fast := $(HANDOFF)/$(TOP)_fast.spef
 -include scripts/checks.mk
+-include murphi/murphi.mk
 
 signoff: $(FLOW)/final.gds handoff
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
