@@ -11,6 +11,7 @@ RUMUR_FLAGS_pipeline := --deadlock-detection off
 # a verifier that finds an error, crashes or runs past the limit fails the target
 define murphi_check
 	mkdir -p $(MURPHI_OUT)
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	rumur --threads $(MURPHI_THREADS) $(RUMUR_FLAGS_$(1)) --output $(MURPHI_OUT)/$(1).c $(MURPHI_DIR)/$(1).m
 	cc -std=gnu11 -O2 -mcx16 -o $(MURPHI_OUT)/$(1) $(MURPHI_OUT)/$(1).c -lpthread
 	status=0; timeout $(MURPHI_TIME_LIMIT) $(MURPHI_OUT)/$(1) > $(MURPHI_OUT)/$(1).log 2>&1 || status=$$?; \
