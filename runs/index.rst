@@ -1,0 +1,87 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Setup is the
+worst slack at the slow corner and hold at the fast corner; TNS is the total
+negative setup slack. Overflow is the global router's, DRC counts the markers
+that stock blocks do not have, and area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Synthesis, 48 entries
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,742
+     - :doc:`synthesis_48`
+   * - Placement, 48 entries
+     - detailed placement
+     - -20.0
+     - -27.2
+     - n/a
+     - n/a
+     - n/a
+     - 6,742
+     - :doc:`placement_strap`
+   * - Flow run 2
+     - routed, GDS
+     - +53.7
+     - 0
+     - +3.4
+     - 89
+     - not run
+     - 9,795
+     - :doc:`clock_tree_and_routing`
+   * - Flow run 5
+     - routed, GDS
+     - +36.4
+     - 0
+     - +17.5
+     - 28
+     - not run
+     - 9,893
+     - :doc:`clock_tree_and_routing`
+   * - Flow run 6, 52 entries
+     - whole sign-off
+     - +70.0
+     - 0
+     - +17.0
+     - 58
+     - 8,424
+     - 9,149
+     - :doc:`first_signoff`
+   * - Flow run 10
+     - routed, partial sign-off
+     - +65.0
+     - 0
+     - +18.5
+     - 6
+     - 36
+     - 10,497
+     - :doc:`clock_tree_and_routing`
+   * - Flow run 11
+     - routed, partial sign-off
+     - +58.4
+     - 0
+     - +20.6
+     - 7
+     - 29
+     - 10,421
+     - :doc:`clock_tree_and_routing`
+
+The setup and hold of runs 6, 10 and 11 are sign-off's; the others are the
+flow's. Area in the flow's rows counts every placed cell with hold and clock
+buffers; sign-off's cell area leaves out fill, decap and taps.
