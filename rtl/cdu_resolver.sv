@@ -270,7 +270,7 @@ module cdu_resolver (
       if (tag_write[b]) begin
         abort1_capacity = abort1_capacity | (req_holders[b] & active);
       end
-      local_hit = req_valid[b] && (req_miss[b] ? mshr_local_hit[b] : (req_local[b] && !req_new[b]));
+      local_hit = req_valid[b] && ((req_local[b] && !req_new[b]) || (req_miss[b] && mshr_local_hit[b]));
       requester_older = requester ? !thread0_older : thread0_older;
       if (local_hit) begin
         if (tx_effective[b] && !requester_older) begin
