@@ -96,6 +96,7 @@ module cdu_mshr #(
   logic [1:0][1:0]               ahead_store;
   logic [1:0][1:0]               ahead_tx;
   logic [1:0]                    ahead_fill;
+  logic [1:0]                    alloc_gone;
 
   logic [1:0]                    left_q;
   logic [WAKE_BITS-1:0]          now_q;
@@ -163,11 +164,14 @@ module cdu_mshr #(
   logic [ENTRIES-1:0]            pool;
   logic [ENTRIES-1:0]            pool_below;
   logic [ENTRIES-1:0]            pool_above;
+  logic [ENTRIES-1:0]            cand0_d;
+  logic [ENTRIES-1:0]            cand1_d;
 
   // fill pipeline
   logic [ENTRIES-1:0]            f2_hot_d;
   logic                          f2_any;
   logic [ENTRIES-1:0]            f2_hot;
+  logic [5:0]                    f2_index;
   logic [1:0]                    f2_kind;
   logic [31:0]                   f2_ts;
   logic [6:0]                    f2_core;
@@ -176,11 +180,16 @@ module cdu_mshr #(
   logic [3:0]                    exponent;
   logic [WAKE_BITS-1:0]          delay_mask;
   logic [WAKE_BITS-1:0]          delay_d;
+  logic                          f2_on_cand0;
+  logic                          f2_on_cand1;
+  logic [1:0]                    fx_alloc_d;
   logic [1:0]                    fx_join_d;
   logic [1:0]                    fx_join_tx_d;
 
   logic                          fx_any;
   logic [ENTRIES-1:0]            fx_hot;
+  logic [1:0]                    fx_alloc;
+  logic [5:0]                    fx_index;
   logic [1:0]                    fx_kind;
   logic [31:0]                   fx_ts;
   logic [6:0]                    fx_core;
@@ -205,6 +214,7 @@ module cdu_mshr #(
   logic [WAKE_BITS-1:0]          fill_wake;
   logic                          note_push;
   logic [1:0]                    note_threads;
+  logic [39:0]                   entry_addr;
   logic [39:0]                   note_addr;
   logic [3:0]                    note_count;
   logic                          fill_ready_q;
@@ -329,7 +339,7 @@ module cdu_mshr #(
   assign q1_valid = req_valid & req_miss;
 
   for (genvar b = 0; b < 2; b++) begin : g_q1
-    assign m1_d[b] = {ENTRIES{q1_valid[b]}} & ((ent_req_match[b] & ~free_vec) | (alloc_vec[b] & {ENTRIES{req_addr[b] == x_addr[b]}}));
+    assign m1_d[b] = {ENTRIES{q1_valid[b]}} & ((ent_req_match[b] & ~free_vec) | (alloc_vec[b] & {ENTRIES{(req_addr[b] == x_addr[b]) && !alloc_gone[b]}}));
     assign q2_same_d[b] = q1_valid[b] && (req_addr[b] == q2_addr[b]);
     assign q2_hit_d[b] = |m1_d[b];
     assign q2_hit_fill_d[b] = |(m1_d[b] & f2_hot);
@@ -369,7 +379,7 @@ module cdu_mshr #(
     // the matched entry survives unless this X frees it; the request ahead may allocate the line
     assign m2_next[b] = (q2_match[b] & ~free_vec) | (alloc_vec[b] & {ENTRIES{q2_same[b]}});
     assign q2_kept[b] = !(q2_hit_fill[b] && fill_free);
-    assign hit_next[b] = (q2_hit[b] && q2_kept[b]) || (q2_same[b] && x_alloc[b]);
+    assign hit_next[b] = (q2_hit[b] && q2_kept[b]) || (q2_same[b] && x_alloc[b] && !alloc_gone[b]);
     assign join_d[b] = q2_valid[b] && hit_next[b];
     assign local_any = (|(q2_match[b] & ~free_vec & ent_tx_stay[!q2_thread[b]] & (ent_store_stay[!q2_thread[b]] | {ENTRIES{q2_store[b]}}))) || (q2_same[b] && ahead_tx[b][!q2_thread[b]] && (ahead_store[b][!q2_thread[b]] || q2_store[b]));
     assign local_d[b][0] = local_any && q2_thread[b];
@@ -456,11 +466,13 @@ module cdu_mshr #(
   assign x_tx_flag[0] = x_tx[0] && thread_active[x_thread[0]];
   assign x_tx_flag[1] = x_tx[1] && thread_active[x_thread[1]];
 
-  // entry contents written by the allocations of this X
+  // entry contents written by the allocations of this X, unless a fill of this X frees the entry
+  assign alloc_gone = fx_alloc & {2{fill_free}};
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       for (int t = 0; t < 2; t++) begin
-        ahead_waiter[b][t] = x_alloc[b] && (x_thread[b] == 1'(t));
+        ahead_waiter[b][t] = x_alloc[b] && !alloc_gone[b] && (x_thread[b] == 1'(t));
         ahead_store[b][t] = ahead_waiter[b][t] && x_store[b];
         ahead_tx[b][t] = ahead_waiter[b][t] && x_tx_flag[b];
       end
@@ -494,7 +506,9 @@ module cdu_mshr #(
   assign used_count = used_q;
 
   // free entries for the next X: lowest for bank 0, highest for bank 1
-  assign pool = (~ent_valid | free_vec) & ~alloc_vec[0] & ~alloc_vec[1];
+  assign pool = (~ent_valid & ~alloc_vec[0] & ~alloc_vec[1]) | free_vec;
+  assign cand0_d = pool & ~pool_below;
+  assign cand1_d = pool & ~pool_above;
 
   always_comb begin
     pool_below = pool << 1;
@@ -510,8 +524,8 @@ module cdu_mshr #(
       cand0_q <= '0;
       cand1_q <= '0;
     end else begin
-      cand0_q <= pool & ~pool_below;
-      cand1_q <= pool & ~pool_above;
+      cand0_q <= cand0_d;
+      cand1_q <= cand1_d;
     end
   end
 
@@ -582,12 +596,14 @@ module cdu_mshr #(
     if (!rst_n) begin
       f2_any <= 1'b0;
       f2_hot <= '0;
+      f2_index <= '0;
       f2_kind <= '0;
       f2_ts <= '0;
       f2_core <= '0;
     end else begin
       f2_any <= l2_fill_valid;
       f2_hot <= f2_hot_d;
+      f2_index <= l2_fill_data[5:0];
       f2_kind <= l2_fill_data[7:6];
       f2_ts <= l2_fill_data[39:8];
       f2_core <= l2_fill_data[46:40];
@@ -595,10 +611,11 @@ module cdu_mshr #(
   end
 
   // fill stage F2: draw the backoff and read the entry as it will stand in X
+  // a free entry still holds the count of its last use, so the count is read only from one that stays in use
   always_comb begin
     f2_retry = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      f2_retry = f2_retry | (ent_retry[e] & {4{f2_hot[e]}});
+      f2_retry = f2_retry | (ent_retry[e] & {4{f2_hot[e] && ent_valid_stay[e]}});
     end
   end
 
@@ -613,10 +630,18 @@ module cdu_mshr #(
   end
 
   assign delay_d = backoff_enable ? (lfsr_q[WAKE_BITS-1:0] & delay_mask) : '0;
-  assign ahead_fill[0] = |(alloc_vec[0] & f2_hot);
-  assign ahead_fill[1] = |(alloc_vec[1] & f2_hot);
-  assign fx_join_d[0] = (q2_join_fill[0] && q2_kept[0]) || (q2_same[0] && ahead_fill[0]);
-  assign fx_join_d[1] = (q2_join_fill[1] && q2_kept[1]) || (q2_same[1] && ahead_fill[1]);
+  assign ahead_fill[0] = (|(alloc_vec[0] & f2_hot)) && !alloc_gone[0];
+  assign ahead_fill[1] = (|(alloc_vec[1] & f2_hot)) && !alloc_gone[1];
+
+  // the fill names the entry that a request of its own X allocates
+  assign f2_on_cand0 = |(f2_hot & cand0_d);
+  assign f2_on_cand1 = |(f2_hot & cand1_d);
+  assign fx_alloc_d[0] = alloc_d[0] && f2_on_cand0;
+  assign fx_alloc_d[1] = alloc_d[1] && (alloc_d[0] ? f2_on_cand1 : f2_on_cand0);
+
+  // requests of this X that join or allocate the fill's entry
+  assign fx_join_d[0] = (q2_join_fill[0] && q2_kept[0]) || (q2_same[0] && ahead_fill[0]) || fx_alloc_d[0];
+  assign fx_join_d[1] = (q2_join_fill[1] && q2_kept[1]) || (q2_same[1] && ahead_fill[1]) || fx_alloc_d[1];
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
@@ -628,6 +653,8 @@ module cdu_mshr #(
     if (!rst_n) begin
       fx_any <= 1'b0;
       fx_hot <= '0;
+      fx_alloc <= '0;
+      fx_index <= '0;
       fx_kind <= '0;
       fx_ts <= '0;
       fx_core <= '0;
@@ -644,17 +671,19 @@ module cdu_mshr #(
     end else begin
       fx_any <= f2_any;
       fx_hot <= f2_hot;
+      fx_alloc <= fx_alloc_d;
+      fx_index <= f2_index;
       fx_kind <= f2_kind;
       fx_ts <= f2_ts;
       fx_core <= f2_core;
-      fx_valid <= (|(f2_hot & ent_valid_stay)) || (|ahead_fill);
-      fx_owner <= (|(f2_hot & ent_valid & ent_owner)) || (ahead_fill[0] && x_thread[0]) || (ahead_fill[1] && x_thread[1]);
+      fx_valid <= (|(f2_hot & ent_valid_stay)) || (|ahead_fill) || (|fx_alloc_d);
+      fx_owner <= (|(f2_hot & ent_valid_stay & ent_owner)) || (ahead_fill[0] && x_thread[0]) || (ahead_fill[1] && x_thread[1]) || (fx_alloc_d[0] && q2_thread[0]) || (fx_alloc_d[1] && q2_thread[1]);
       fx_waiter[0] <= (|(f2_hot & ent_waiter_stay[0])) || (|(ahead_fill & {ahead_waiter[1][0], ahead_waiter[0][0]}));
       fx_waiter[1] <= (|(f2_hot & ent_waiter_stay[1])) || (|(ahead_fill & {ahead_waiter[1][1], ahead_waiter[0][1]}));
       fx_store[0] <= (|(f2_hot & ent_store_stay[0])) || (|(ahead_fill & {ahead_store[1][0], ahead_store[0][0]}));
       fx_store[1] <= (|(f2_hot & ent_store_stay[1])) || (|(ahead_fill & {ahead_store[1][1], ahead_store[0][1]}));
       fx_join <= fx_join_d;
-      fx_nack <= ((|(f2_hot & ent_valid_stay)) || (|ahead_fill)) && (f2_kind == KIND_NACK);
+      fx_nack <= ((|(f2_hot & ent_valid_stay)) || (|ahead_fill) || (|fx_alloc_d)) && (f2_kind == KIND_NACK);
       fx_nack_tx[0] <= ((|(f2_hot & ent_tx_stay[0])) || (|(ahead_fill & {ahead_tx[1][0], ahead_tx[0][0]}))) && (f2_kind == KIND_NACK);
       fx_nack_tx[1] <= ((|(f2_hot & ent_tx_stay[1])) || (|(ahead_fill & {ahead_tx[1][1], ahead_tx[0][1]}))) && (f2_kind == KIND_NACK);
       fx_nack_join_tx <= fx_join_tx_d & {2{f2_kind == KIND_NACK}};
@@ -697,11 +726,14 @@ module cdu_mshr #(
   assign note_threads = (fx_kind == KIND_EXCLUSIVE) ? fill_waiter : fill_done;
 
   always_comb begin
-    note_addr = '0;
+    entry_addr = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      note_addr = note_addr | (ent_line[e] & {40{fx_hot[e]}});
+      entry_addr = entry_addr | (ent_line[e] & {40{fx_hot[e]}});
     end
   end
+
+  // an entry allocated in this X gets its line only at the end of it
+  assign note_addr = fx_alloc[0] ? x_addr[0] : (fx_alloc[1] ? x_addr[1] : entry_addr);
 
   cdu_mshr_note_queue #(
     .DEPTH (NOTE_DEPTH),
@@ -795,8 +827,8 @@ module cdu_mshr #(
     end
   end
 
-  // an entry freed by a stray fill while in I2 is dropped
-  assign i2_live = i2_valid && (|(i2_hot & ent_valid));
+  // a fill that resolves on the entry in I2 frees it, backs it off or reissues it, so the request is dropped
+  assign i2_live = i2_valid && (|(i2_hot & ent_valid)) && !(fx_valid && (fx_index == i2_index));
   assign issue_vec = i2_hot & {ENTRIES{i2_valid && l2_req_ready}};
   assign l2_req_valid = i2_live;
   assign l2_req_data = {9'd0, core_id, issue_ts, |issue_tx, issue_store, i2_index, issue_line};

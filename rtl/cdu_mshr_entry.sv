@@ -118,7 +118,8 @@ module cdu_mshr_entry #(
   logic fill_hit;
   logic wake_due;
 
-  assign fill_hit = fill_sel && valid_q;
+  // a fill may resolve in the cycle that allocates the entry
+  assign fill_hit = fill_sel && (valid_q || alloc);
   assign wake_due = valid_q && (state_q == BACKOFF) && (wake_q == now);
 
   always_comb begin
@@ -193,14 +194,15 @@ module cdu_mshr_entry #(
       tx_q <= '0;
       state_q <= READY;
       retry_q <= '0;
-    end else if (alloc) begin
+    end else if (alloc && !(fill_hit && fill_free)) begin
+      // a shared grant that keeps a new entry finds only its store waiter, so the entry stays as allocated
       valid_q <= 1'b1;
       owner_q <= alloc_owner;
       waiter_q <= alloc_mask;
       store_q <= alloc_store_mask;
       tx_q <= alloc_tx_mask;
-      state_q <= READY;
-      retry_q <= '0;
+      state_q <= (fill_hit && fill_nack && fill_wait) ? BACKOFF : READY;
+      retry_q <= {3'd0, fill_hit && fill_nack};
     end else begin
       valid_q <= valid_stay;
       waiter_q <= waiter_stay;
