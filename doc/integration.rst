@@ -32,6 +32,13 @@ The core (its L1 and transaction control) must do the following.
   in addition to its upgrade miss. The block checks only the plain accesses
   that it is sent, and aborts the other thread's conflicting transaction
   (section Local conflicts in the directory).
+* When one fill completes both a plain access of one thread and a
+  transactional store of the other, perform and send the plain access first.
+  Otherwise the plain access can read the store's uncommitted data before
+  any check sees it.
+* Send a miss with ``new`` set when the L1 does not hold the line, and with
+  ``new`` clear only for an upgrade of a line held in the named way. An
+  upgrade miss is checked against the other thread's bits like a hit.
 * Stop hitting on a line in a conflicting mode within 8 cycles after an
   acked snoop to it. For a snoop accepted in cycle c, no transactional hit to
   its line that conflicts with it may be accepted after cycle c+8. Any hit
@@ -79,7 +86,15 @@ The L2 slice
   request with its store bit set needs an exclusive grant to complete its
   stores, and a shared grant to it is reissued as a store.
 * Send a nack with the nacker's timestamp and core ID, so that the block can
-  apply its age rules.
+  apply its age rules. Note that this block's own snoop response carries only
+  ack or nack, not the timestamp of the thread that nacked, so the mesh has no
+  source for that field when this block is the nacker. This is an open point
+  of the interface: either the response gains the holding thread's timestamp,
+  or the nack rule is reduced to aborting every flagged waiter. Until it is
+  settled, the L2 slice must not nack on behalf of a core without that
+  core's timestamp.
+* Keep a line busy until its grant is accepted, so that a snoop to this core
+  never overtakes a grant of the same line.
 
 The formats are in sections L2 request format and L2 fill format.
 

@@ -719,10 +719,13 @@ transactions.
 Local conflicts in the directory
 --------------------------------
 
-A request with miss = 0 and new = 0 conflicts with u when u has a bit on
-(b, s, w) and the request is a store (u has R or W) or a load (u has W). The
-core guarantees that a live entry (b, s, w) holds L for such a request, so
-the block does not compare the tag. A request with new = 1, plain or
+A request with new = 0, hit or miss, conflicts with u when u has a bit on
+(b, s, w) and the request is a store (u has R or W) or a load (u has W). A
+miss with new = 0 is an upgrade of a line that the L1 holds in way w (a store
+to a shared line, for example), so it is checked like a hit. The core
+guarantees that a live entry (b, s, w) holds L for such a request, so the
+block does not compare the tag, and a miss for a line that the L1 does not
+hold must be sent with new = 1. A request with new = 1, plain or
 transactional, has no local conflict in the directory, because the old line
 on that entry is handled by `Capacity and tag writes`_.
 
@@ -737,7 +740,7 @@ section The core).
 Local conflicts in the MSHR
 ---------------------------
 
-A request with miss = 1 conflicts with u when an MSHR entry for L is in use,
+A request with miss = 1 also conflicts with u when an MSHR entry for L is in use,
 u has its transactional flag on that entry (and is ACTIVE), and either the
 request is a store or u's store bit is set on that entry. The outcome is the
 one of `Local conflicts in the directory`_ with cause local.
