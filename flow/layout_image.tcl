@@ -14,4 +14,4 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-save_image -resolution 0.08 $::env(IMAGE)
+save_image -resolution 0.25 $::env(IMAGE)
