@@ -534,7 +534,7 @@ package cdu_ref_pkg;
         t = r.thread;
         u = 1 - t;
         eff_tx[i] = r.tx && active_start[t];
-        if (w < 6 && !r.new_line && (eff_tx[i] || (!r.miss && entry_live(b, s, w))) &&
+        if (w < 6 && !r.new_line && (eff_tx[i] || entry_live(b, s, w)) &&
             !(tag_known[b][s][w] && tag[b][s][w] == r.addr[39:6]))
           bench_fault = $sformatf("request for line %h on bank %0d set %0d way %0d with new 0, but the way holds %s",
                                   r.addr, b, s, w, tag_known[b][s][w] ? $sformatf("tag %h", tag[b][s][w]) : "no known tag");
@@ -550,10 +550,11 @@ package cdu_ref_pkg;
               request_abort(v, CAUSE_CAPACITY);
         end
 
-        if (!r.miss && !r.new_line && w < 6) begin
-          bit hit;
-          hit = r.store ? (read_bit[b][s][w][u] || write_bit[b][s][w][u]) : write_bit[b][s][w][u];
-          if (hit && state[u] == THREAD_ACTIVE)
+        // hits and upgrade misses alike: new 0 means the way holds the line
+        if (!r.new_line && w < 6) begin
+          bit clash;
+          clash = r.store ? (read_bit[b][s][w][u] || write_bit[b][s][w][u]) : write_bit[b][s][w][u];
+          if (clash && state[u] == THREAD_ACTIVE)
             local_outcome(t, eff_tx[i]);
         end
 

@@ -598,7 +598,9 @@ module cdu_tb;
     end else begin
       line = line_of(b, s, 34'h1000 + 34'($urandom_range(tags - 1)));
     end
-    new_line = tx && !tag_is(b, s, w, line);
+    // a plain miss into a live way that holds another line comes with new set, which keeps it from being
+    // checked against that line's bits
+    new_line = !tag_is(b, s, w, line) && (tx || (is_miss && u_chk.model.entry_live(b, s, w)));
     u_drv.push_request(line, thread, store, tx, is_miss, 3'(w), new_line);
   endfunction
 
@@ -1393,6 +1395,115 @@ module cdu_tb;
     u_chk.end_case();
   endtask
 
+  // thread 0 stores to X, which thread 1 read in its transaction, with only the upgrade miss (new 0) and
+  // no separate plain access; variant 0 is a plain store, 1 a younger and 2 an older transactional one
+  task automatic case_mc_p2_upgrade_store();
+    bit [39:0] x;
+    int entry;
+    u_chk.begin_case("mc_p2_upgrade_store");
+    reset_all();
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int variant = 0; variant < 3; variant++) begin
+        x = line_of(bank, 9, 34'h1F40 + 34'(bank * 4 + variant));
+        command(OP_BEGIN, 1, 32'd100);
+        if (variant != 0)
+          command(OP_BEGIN, 0, (variant == 1) ? 32'd200 : 32'd50);
+        mark(1, x, 2, 1'b0, !tag_is(bank, 9, 2, x));
+        step(4);
+        miss(0, x, 2, 1'b1, variant != 0, 1'b0);
+        step(6);
+        if (variant == 1) begin
+          expect_thread(0, THREAD_DOOMED, CAUSE_LOCAL);
+          expect_thread(1, THREAD_ACTIVE);
+        end else begin
+          expect_thread(1, THREAD_DOOMED, CAUSE_LOCAL);
+          if (variant == 2)
+            expect_thread(0, THREAD_ACTIVE);
+        end
+        wait_issue(x, entry);
+        l2_reply(x, FILL_EXCLUSIVE);
+        command(OP_COMMIT, 1);
+        if (variant != 0)
+          command(OP_COMMIT, 0);
+        settle();
+      end
+    end
+    u_chk.end_case();
+  endtask
+
+  // thread 1's first transaction reads X at cycle 1 and ends in the snoop's lookup window; the snoop of
+  // cycle 5 must not charge its bits or MSHR flag to the transaction begun in cycle begin_at
+  typedef enum int {ENDS_BY_BEGIN, ENDS_BY_COMMIT, ENDS_BY_ABORT, ENDS_BY_LOCAL} first_end_e;
+
+  task automatic case_mc_q1_begin_in_window(string name, first_end_e ending, int bank, bit first_miss,
+                                            int end_at = 3, int begin_at = 4, bit younger = 1'b0);
+    localparam int SNOOP_AT = 5;
+    bit [39:0] x;
+    longint start;
+    int entry;
+    u_chk.begin_case(name);
+    reset_all();
+    x = line_of(bank, 7, 34'h1F80 + 34'(miss_serial));
+    miss_serial++;
+    start = -1;
+    for (int cycle = 0; cycle <= SNOOP_AT + 1; cycle++) begin
+      if (cycle == 0)
+        u_drv.push_command(OP_BEGIN, 1, 32'd100);
+      if (cycle == 1)
+        u_drv.push_request(x, 1, 1'b0, 1'b1, first_miss, 3'd0, !tag_is(bank, 7, 0, x));
+      if (cycle == end_at && ending == ENDS_BY_COMMIT)
+        u_drv.push_command(OP_COMMIT, 1, 32'd0);
+      if (cycle == end_at && ending == ENDS_BY_ABORT)
+        u_drv.push_command(OP_ABORT, 1, 32'd0);
+      if (cycle == end_at && ending == ENDS_BY_LOCAL)
+        u_drv.push_request(x, 0, 1'b1, 1'b0, 1'b0, 3'd0, 1'b0);
+      if (cycle == begin_at)
+        u_drv.push_command(OP_BEGIN, 1, 32'd100);
+      if (cycle == SNOOP_AT)
+        u_drv.push_snoop(x, SNOOP_TX_WRITE, younger ? YOUNGER_CORE : OLDER_CORE, younger ? 32'd150 : 32'd50);
+      step();
+      if (cycle == 0)
+        start = u_drv.command_cycle;
+    end
+    if (start != u_drv.cycle - SNOOP_AT - 1 || u_drv.command_cycle - start != begin_at ||
+        u_drv.snoop_cycle[bank] - start != SNOOP_AT ||
+        u_drv.request_cycle[bank] - start != ((ending == ENDS_BY_LOCAL) ? end_at : 1))
+      u_chk.fail($sformatf("scenario: begin at %0d, last command %0d, request %0d and snoop %0d cycles later",
+                           start, u_drv.command_cycle - start, u_drv.request_cycle[bank] - start,
+                           u_drv.snoop_cycle[bank] - start));
+    step(8);
+    expect_thread(1, THREAD_ACTIVE);
+    if (case_nacks() != 0)
+      u_chk.fail("scenario: the snoop was nacked");
+    command(OP_COMMIT, 1);
+    if (first_miss) begin
+      wait_issue(x, entry);
+      l2_reply(x, FILL_SHARED);
+    end
+    settle();
+    u_chk.end_case();
+  endtask
+
+  task automatic cases_mc_q1_variants();
+    string endings[4] = '{"begin", "commit", "abort", "local"};
+    string accesses[2] = '{"hit", "miss"};
+    for (int ending = 0; ending < 4; ending++)
+      for (int bank = 0; bank < 2; bank++)
+        for (int first_miss = 0; first_miss < 2; first_miss++)
+          if (ending != 0 || bank != 0 || first_miss != 0)
+            case_mc_q1_begin_in_window($sformatf("mc_q1_%s_b%0d_%s", endings[ending], bank, accesses[first_miss]),
+                                       first_end_e'(ending), bank, first_miss[0]);
+    // the second begin before, inside and after the lookup window
+    for (int begin_at = 2; begin_at <= 6; begin_at++)
+      if (begin_at != 4)
+        case_mc_q1_begin_in_window($sformatf("mc_q1_begin_at%0d", begin_at), ENDS_BY_BEGIN, 0, 1'b0, 3, begin_at);
+    case_mc_q1_begin_in_window("mc_q1_local_with_begin", ENDS_BY_LOCAL, 0, 1'b0, 4, 4);
+    // a younger requester would be nacked by stale bits
+    for (int ending = 0; ending < 4; ending++)
+      case_mc_q1_begin_in_window($sformatf("mc_q1_younger_%s", endings[ending]), first_end_e'(ending), 1, 1'b1,
+                                 3, 4, 1'b1);
+  endtask
+
   task automatic case_parity_abort();
     bit [39:0] a, other;
     bit [31:0] value;
@@ -2088,8 +2199,9 @@ module cdu_tb;
     step(8);
     cycles = 32768 + 40;
     for (int i = 0; i < cycles; i++) begin
-      u_drv.push_request(line_of(0, 5, 34'h1B00 + 34'(i % 4)), 1, 1'b0, 1'b0, 1'b1, 3'd0, 1'b0);
-      u_drv.push_request(line_of(1, 5, 34'h1B00 + 34'(i % 4)), 1, 1'b0, 1'b0, 1'b1, 3'd0, 1'b0);
+      // new lines for way 0, which holds a marked line of thread 0
+      u_drv.push_request(line_of(0, 5, 34'h1B00 + 34'(i % 4)), 1, 1'b0, 1'b0, 1'b1, 3'd0, 1'b1);
+      u_drv.push_request(line_of(1, 5, 34'h1B00 + 34'(i % 4)), 1, 1'b0, 1'b0, 1'b1, 3'd0, 1'b1);
       u_drv.push_snoop(line_of(0, 0, 34'h1C00 + 34'(i % 8)), SNOOP_TX_WRITE, YOUNGER_CORE, 32'd500);
       u_drv.push_snoop(line_of(1, 0, 34'h1C00 + 34'(i % 8)), SNOOP_TX_READ, YOUNGER_CORE, 32'd500);
       step();
@@ -2306,6 +2418,8 @@ module cdu_tb;
     case_mc_plain_waiter();
     case_mc_upgrade_miss();
     case_mc_plain_store_pending();
+    case_mc_p2_upgrade_store();
+    case_mc_q1_begin_in_window("mc_q1_begin_in_window", ENDS_BY_BEGIN, 0, 1'b0);
     case_parity_first_mark();
     case_nack_core_tie();
     case_far_behind_each_side();
@@ -2322,6 +2436,7 @@ module cdu_tb;
       case_mark_vs_snoop(offset, $sformatf("order_mark_%s%0d", offset < 0 ? "m" : "p", offset < 0 ? -offset : offset));
     for (int offset = -3; offset <= 3; offset++)
       case_r6_replacing_mark(offset, $sformatf("order_replacing_mark_%s%0d", offset < 0 ? "m" : "p", offset < 0 ? -offset : offset));
+    cases_mc_q1_variants();
   endtask
 
   task automatic run_mshr();
