@@ -104,13 +104,13 @@ testbench, and the protocol and pipeline models are described in
    * - M1
      - Thread 1, outside a transaction, misses on X with a load, and thread 0's transactional store to X joins the entry. The exclusive grant completes both, so the plain load can return thread 0's uncommitted data (protocol model, counterexample p1_plain_waiter).
      - high
-     - The core sends every plain access that hits a line while the other thread is in a transaction, including one that a fill completes, and the block aborts the other thread's conflicting transaction with cause local. The protocol model aborts the transactional access when it meets the other thread's pending plain miss.
+     - The core sends every plain access that hits a line while the other thread is in a transaction, including one that a fill completes, and performs and sends the plain access first when one fill completes it and the other thread's transactional store. The block aborts the other thread's conflicting transaction with cause local. The protocol model instead aborts the transactional access when it meets a pending plain miss, a stricter rule than the block's.
      - Protocol model. Bench run directed, case mc_plain_waiter.
    * - M2
      - Thread 1's transaction has read X, which the L1 holds shared. Thread 0's plain store to X misses for write permission, and the miss is compared only with the MSHR, never with thread 1's read bit, so the store completes while thread 1 can still commit (protocol model, counterexample p2_upgrade_miss).
      - high
-     - The core sends the plain store as a plain access in addition to its upgrade miss, and the directory check aborts thread 1 with cause local.
-     - Protocol model. Bench run directed, case mc_upgrade_miss.
+     - The directory's local check applies to every request with ``new`` clear, hit or miss, so an upgrade miss, plain or transactional, is checked against the other thread's bits.
+     - Protocol model. Bench run directed, cases mc_p2_upgrade_store and mc_upgrade_miss.
    * - M3
      - Thread 0's plain store to X waits on its upgrade miss while thread 1's transaction loads X, which still hits shared and is marked. The store then completes to a line in thread 1's read set, and nothing checks it (protocol model, counterexample p3_plain_store_pending).
      - high
@@ -120,7 +120,7 @@ testbench, and the protocol and pipeline models are described in
      - A read snoop to X has passed its macro read when thread 0 store-marks X, and in the same resolve cycle a begin ends that transaction and opens the next. The bypass replays the mark at S4 but not the end, so the new transaction is charged with the old one's W bit and aborts on a conflict it does not have (pipeline model, counterexample q1_stale_bits).
      - medium
      - The bypass replays the end of a transaction as well as its marks. Bits captured in S2 or replayed for a transaction that ended before S4 are dropped.
-     - Pipeline model. No directed bench case replays it, and the bench runs random seed 1 and 2 reach it only by chance.
+     - Pipeline model. Bench run directed, case mc_q1_begin_in_window, and bench run ordering, cases mc_q1_* (begin, commit, abort and asynchronous abort on both banks, as hit and as miss, across the window).
    * - T1
      - Thread 0, doomed by a reset, places line B over line A in a way with ``new`` set. Because the thread is not ACTIVE no tag is written, and thread 1's bit on A survives. Thread 1 later marks B with ``new`` clear, as the L1 requires, and a write snoop to B misses the directory, which still holds A.
      - high
@@ -130,7 +130,12 @@ testbench, and the protocol and pipeline models are described in
      - Timing after placement failed on paths that start at ``strap_core_id``. The strap came in at the west edge and fed the resolver's age compares and the L2 request at mid-strip with no register, inside its input budget as a mesh input.
      - medium
      - The strap is registered beside the west pins, like every other mesh input, so the logic after it has the whole period.
-     - Sign-off setup timing with the port budgets at the slow corner, not yet run on a routed design. Bench run regs, case reg_reset_values, reads the strap in the ID register but does not catch every stuck bit of it.
+     - Sign-off setup timing with the port budgets at the slow corner on the routed design. The bench uses an even strap in some runs and an odd one in others and checks it in the ID register and in every L2 request.
+   * - N1
+     - A nack from the L2 must carry the nacker's timestamp for the age rules, but this block's own snoop response carries only ack or nack. When this block nacks a remote requester, the mesh has no source for the timestamp that the requester's fill needs.
+     - medium
+     - None yet. The interface either gains the holding thread's timestamp on the response or reduces the nack rule to aborting every waiter whose possible-cycle flag is set. The integration notes state the gap.
+     - Open. The protocol model assumes the timestamp of the oldest holding thread arrives with the nack.
 
 Three points were noted without a fault. The kit's behavioural model of the
 macro does not compile and ORs each write into the old word, so the project

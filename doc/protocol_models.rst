@@ -102,11 +102,11 @@ To show that the models can fail, each final model was also run with one rule re
    * - Message
      - directory check for upgrade misses
      - conflicting accesses in two live transactions
-     - ``mc_upgrade_local_conflict``
+     - ``mc_p2_upgrade_store``
    * - Message
      - check against the other thread's plain miss
      - plain access to speculative data
-     - ``mc_plain_miss_then_tx_store``
+     - ``mc_plain_waiter``
    * - Pipeline
      - tag replacement in the bypass
      - snoop abort differs from the reference
@@ -118,7 +118,7 @@ To show that the models can fail, each final model was also run with one rule re
    * - Pipeline
      - thread clears in the bypass
      - snoop abort differs from the reference
-     - ``mc_begin_in_lookup_window``
+     - ``mc_q1_begin_in_window``
    * - Pipeline
      - bypass of the mark written at c+1
      - snoop abort differs from the reference
@@ -138,7 +138,7 @@ Thread 1, outside a transaction, missed a load to X and allocated an entry. Thre
 
 Rule: a transactional request, hit or miss, aborts its own transaction with cause local when the other thread has a plain miss (waiter bit without transactional flag) to the same line and the accesses conflict (either is a store). This holds the plain access ahead of the transaction, as strong isolation requires. A waiter bit left by an ended transaction counts as plain until the fill, which can only add aborts.
 
-Case ``mc_plain_miss_then_tx_store``:
+Case ``mc_plain_waiter``:
 
 1. Cycle 0: command begin, thread 0, ts 100.
 2. Cycle 2: request thread 1, tx 0, miss 1, load, X, way 0, new 1.
@@ -154,7 +154,7 @@ Thread 1 read X in a transaction, and X was then shared in the L1. Thread 0, out
 
 Rule: the check against the other thread's read and write bits applies to every request with ``new`` clear, hit or miss. Only requests with ``new`` set skip it, because the capacity rule handles the old line of their way.
 
-Case ``mc_upgrade_local_conflict``:
+Case ``mc_p2_upgrade_store``:
 
 1. Cycle 0: command begin, thread 1, ts 100.
 2. Cycle 2: request thread 1, tx 1, miss 1, load, X, way 0, new 1. Answer its L2 request with grant shared.
@@ -169,7 +169,7 @@ Thread 0, outside a transaction, had X shared and missed a store to it, so the e
 
 Rule: the same as for the plain miss joined by a transactional store. The check against the other thread's plain miss is made for hits as well as misses.
 
-Case ``mc_pending_plain_store``:
+Case ``mc_plain_store_pending``:
 
 1. Cycle 0: request thread 0, tx 0, miss 1, load, X, way 0, new 1. Answer with grant shared.
 2. After the fill note, cycle k: request thread 0, tx 0, miss 1, store, X, way 0, new 0. Hold its L2 request without a fill.
@@ -185,7 +185,7 @@ The first pipeline model replayed only marks onto the captured set. Thread 1 mar
 
 Rule: the bypass also carries the thread clears of the window. Every commit, abort, begin and asynchronous abort of a thread in resolve cycles c+1 and c+2 removes that thread's bits from the captured set of a snoop accepted in cycle c.
 
-Case ``mc_begin_in_lookup_window``:
+Case ``mc_q1_begin_in_window``:
 
 1. Cycle 0: command begin, thread 1, ts 100.
 2. Cycle 1: request thread 1, tx 1, miss 0, load, X, way 0, new 1.
