@@ -7,7 +7,7 @@ MSHR_ENTRIES ?= 52
 UTILIZATION ?= 50
 ASPECT ?= 6
 PLACE_DENSITY ?= 0.60
-OUTLINE ?=
+OUTLINE ?= 337.068 56.430
 
 FLOW := build/flow
 FUNC_SDC := constraints/cdu_func.sdc

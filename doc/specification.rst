@@ -162,11 +162,28 @@ die width W and height H follow from::
    A_core = (W - 2m) * (W / 6 - 2m)
    H      = W / 6
 
-The synthesis at 52 entries has 7,072.5 um2 of cells, and about 7,760 um2
-once scan flops replace its plain flops (the synchronizers keep theirs).
-A_core is then about 17,960 um2, and the die about 336 um by 56 um. The
-floorplan step computes the figures from the netlist, and they are frozen
-at RTL freeze.
+The floorplan step computes the figures from the netlist. At RTL freeze the
+synthesis at 52 entries had 50,830 cells and 7,134.6 um2 of cells, 7,819.0 um2
+once scan flops replace its plain flops (the synchronizers keep theirs), so
+the core is 334.91 um by 54.27 um at 49.8% starting utilization. The outline
+is frozen there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen figure
+   * - Die width
+     - 337.068 um
+   * - Die height
+     - 56.430 um
+   * - Die area
+     - 19,020.7 um2
+   * - Core
+     - 334.908 um by 54.270 um (1.08 um margin)
+
+The flow takes this outline as given (``OUTLINE`` in the Makefile) instead of
+deriving it, so later netlist changes keep the die.
 
 Regions and bands
 -----------------
