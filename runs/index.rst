@@ -81,7 +81,16 @@ that stock blocks do not have, and area is the standard-cell area.
      - 29
      - 10,421
      - :doc:`clock_tree_and_routing`
+   * - Freeze, commit cbc607a
+     - whole sign-off
+     - +70.3
+     - 0
+     - +19.0
+     - 11
+     - 0
+     - 9,262
+     - :doc:`signoff_at_freeze`
 
-The setup and hold of runs 6, 10 and 11 are sign-off's; the others are the
+The setup and hold of runs 6, 10, 11 and the freeze are sign-off's; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
 buffers; sign-off's cell area leaves out fill, decap and taps.
