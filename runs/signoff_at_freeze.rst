@@ -69,3 +69,8 @@ rest on the macro's stated 1.2 mW and typical-only view, so they are
 estimates. The three mutants that survive are the backoff LFSR's taps, which
 only bound a random delay, a keep condition whose two values are always
 equal, and a redundant guard on a fill in the allocation cycle.
+
+A second whole run on the same layout with ``--record`` wrote
+``runs/signoff.csv`` and ended::
+
+  SIGNOFF PASS cdu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
