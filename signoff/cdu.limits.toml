@@ -98,3 +98,9 @@ min = 48
 [[goal]]
 figure = "bench_snoop_latency_max_cycles"
 max = 5
+
+# frozen outline, 337.068 by 56.430 um
+[[goal]]
+figure = "die_area_um2"
+min = 19020
+max = 19021
