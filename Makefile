@@ -99,12 +99,13 @@ CTS_SETTINGS = CTS_TAP_PITCH=50 CTS_TRUNK_REACH=70 CTS_TRUNK_LAYERS=M6-M7 \
     CTS_SIZES="BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f BUFx24" \
     CTS_MAX_SLEW=40 CTS_SLEW_AIM=50 CTS_SLEW_LIMIT=60 CTS_CLUSTER_SIZE=20 CTS_CLUSTER_DIAMETER=20 CTS_MAX_SKEW=30 \
     CTS_BUFFER_DISTANCE=15
-REPAIR_SETTINGS = SETUP_MARGIN=10 HOLD_MARGIN=20 HOLD_BUFFER_PERCENT=30
+# Hold margins cover what the flow's parasitics miss against sign-off's, measured endpoint by endpoint on the frozen layout at the fast corner: placement estimates read up to 13.6 ps more hold slack, the routed extraction up to 8.5 ps.
+REPAIR_SETTINGS = SETUP_MARGIN=10 HOLD_MARGIN=14 ROUTED_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=30
 ROUTE_SETTINGS = ROUTE_ADJUST_M2=0.4 ROUTE_ADJUST_M3=0.3 ROUTE_ADJUST_M4=0.1 ROUTE_ITERATIONS=100 ROUTE_THREADS=8
 TIMED_ENV = $(LAYOUT_ENV) CORNERS="$(CORNERS)"
 
 $(FLOW)/7_clock_tree.stamp: $(FLOW)/6_detail_place.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/clock_tree.tcl tools/layout_hooks.tcl $(SDC_FILES),$(CORNERS) $(CTS_SETTINGS))
+	$(call stamp,$< flow/setup.tcl flow/clock_tree.tcl flow/scan_order.tcl tools/layout_hooks.tcl $(SDC_FILES),$(CORNERS) $(CTS_SETTINGS))
 
 $(FLOW)/7_clock_tree.odb: $(FLOW)/7_clock_tree.stamp
 	$(TIMED_ENV) $(CTS_SETTINGS) IN=$(FLOW)/6_detail_place.odb OUT=$@ $(LAYOUT) flow/clock_tree.tcl > $(FLOW)/7_clock_tree.log 2>&1

@@ -383,6 +383,9 @@ foreach iterm $read_clocks {
     puts [format "%s: arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 
+source [file join [file dirname [info script]] scan_order.tcl]
+detailed_placement
+
 lassign [lindex [clock_slews] 0] worst worst_pin
 set over [llength [lmap entry [clock_slews] { expr {[lindex $entry 0] > $::env(CTS_SLEW_LIMIT) ? 1 : [continue]} }]]
 puts [format "clock slew at the slow corner: worst %.1f ps at %s, %d pins over %s ps" $worst [get_full_name $worst_pin] $over $::env(CTS_SLEW_LIMIT)]

@@ -15,6 +15,8 @@ report_corners
 # setup, then hold at both corners
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
+# The delay cells, barred with the other weak cells, serve hold repair alone.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 detailed_placement
 optimize_mirroring

@@ -8,8 +8,8 @@ set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $::env(VIOLATIONS) -verbose 1
 set_thread_count $::env(THREADS)
 
-# Hold at the ports' first registers came out up to 19 ps short of its margin once extracted, so the routed layout is repaired again on its own parasitics.
-repair_routed $::env(SETUP_MARGIN) $::env(HOLD_MARGIN) $platform/rcx_patterns.rules
+# Hold at the ports' first registers came out short of its margin once extracted, so the routed layout is repaired again on its own parasitics.
+repair_routed $::env(SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) $platform/rcx_patterns.rules
 
 # The kit has no antenna rules, so this stays a check.
 check_antennas -verbose
