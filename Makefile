@@ -152,37 +152,60 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
 	    -rd empty='fakeregfile_.*' -rd top=$(TOP) -rd routed=$< -rd out=$@.new -r flow/gds.py > $(FLOW)/gds.log 2>&1
 	mv $@.new $@
 
-# hand-off views
-# Each corner's Liberty and SPEF come from a session of their own, since with several corners loaded a view can take another corner's delays.
+# hand-off views of both revisions, each in a folder of its own
+# Each corner's Liberty, SPEF and timing report come from a session of their own, since with several corners loaded a view can take another corner's delays.
 HANDOFF := build/handoff
-HANDOFF_CORNERS := slow typical fast
+HANDOFF_REVISIONS := base eco
+HANDOFF_LIBERTY_CORNERS := slow typical fast
+HANDOFF_CORNERS := slow fast
+HANDOFF_LAYOUT_base := $(FLOW)
+HANDOFF_LAYOUT_eco := build/eco
+HANDOFF_SDC_base := $(FUNC_SDC)
+HANDOFF_SDC_eco := constraints/cdu_eco_func.sdc
 
-handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_shift.sdc \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-$(HANDOFF)/$(TOP).gds: $(FLOW)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# $(1) is the revision, $(2) its folder, $(3) the folder of its final layout and $(4) its functional SDC
+define handoff_views
+.PHONY: handoff-$(1)
+handoff-$(1): $(addprefix $(2)/$(TOP),.odb .gds .v .lef _func.sdc _shift.sdc) \
+    $(foreach corner,$(HANDOFF_LIBERTY_CORNERS),$(2)/$(TOP)_$(corner).lib) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(2)/$(TOP)_$(corner).spef $(2)/$(TOP)_$(corner).rpt)
 
-$(HANDOFF)/$(TOP).v: $(FLOW)/final.def
-	@mkdir -p $(@D)
-	cp $(FLOW)/final.v $@
+$(2)/$(TOP).odb $(2)/$(TOP).v: $(2)/$(TOP).%: $(3)/final.def
+	@mkdir -p $(2)/work
+	cp $(3)/final.$$* $$@
 
-$(HANDOFF)/constraints/cdu_func.sdc: $(SDC_FILES)
-	@mkdir -p $(@D)
-	for sdc in $(SDC_FILES); do grep -v '^set_driving_cell' $$sdc > $(@D)/$$(basename $$sdc); done
+$(2)/$(TOP).gds: $(3)/final.gds
+	@mkdir -p $(2)/work
+	cp $$< $$@
 
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_func.sdc &: $(HANDOFF)/$(TOP)_slow.lib flow/handoff_sdc.tcl
-	$(LAYOUT_ENV) SPEF=$(HANDOFF)/$(TOP)_slow.spef IN=$(FLOW)/final.odb OUT=$(HANDOFF)/$(TOP)_func.sdc LEF=$(HANDOFF)/$(TOP).lef \
-	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF)/func_sdc.log 2>&1
+# The timing model comes from a copy of the constraints without driving cells, which would otherwise count into every arc.
+$(2)/work/constraints/$(notdir $(4)): $(4) $(SDC_FILES)
+	@mkdir -p $$(@D)
+	for sdc in $(sort $(4) $(SDC_FILES)); do grep -v '^set_driving_cell' $$$$sdc > $$(@D)/$$$$(basename $$$$sdc); done
 
-$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/$(TOP)_slow.lib flow/handoff_sdc.tcl
-	$(LAYOUT_ENV) SDC=$(SHIFT_SDC) SPEF=$(HANDOFF)/$(TOP)_slow.spef IN=$(FLOW)/final.odb OUT=$@ \
-	    $(LAYOUT) flow/handoff_sdc.tcl > $(HANDOFF)/shift_sdc.log 2>&1
+$(2)/$(TOP)_%.lib: $(2)/$(TOP).odb $(2)/work/constraints/$(notdir $(4)) flow/handoff_views.tcl
+	$(LAYOUT_ENV) CORNERS=$$* SDC=$(2)/work/constraints/$(notdir $(4)) IN=$(2)/$(TOP).odb SPEF=$(2)/work/$(TOP)_$$*.spef \
+	    LIBRARY=$(TOP)_$$* TOP=$(TOP) LIBERTY=$$@ $(LAYOUT) flow/handoff_views.tcl > $(2)/work/$$*_views.log 2>&1
 
-$(HANDOFF)/$(TOP)_%.lib: $(FLOW)/final.def $(HANDOFF)/constraints/cdu_func.sdc flow/handoff_views.tcl
-	$(LAYOUT_ENV) CORNERS=$* SDC=$(HANDOFF)/constraints/cdu_func.sdc IN=$(FLOW)/final.odb SPEF=$(HANDOFF)/$(TOP)_$*.spef \
-	    LIBRARY=$(TOP)_$* TOP=$(TOP) LIBERTY=$@ $(LAYOUT) flow/handoff_views.tcl > $(HANDOFF)/$*_views.log 2>&1
+$(2)/$(TOP)_%.spef: $(2)/$(TOP)_%.lib
+	cp $(2)/work/$(TOP)_$$*.spef $$@
+
+$(2)/$(TOP)_%.rpt: $(2)/$(TOP)_%.spef $(4) $(SDC_FILES) flow/handoff_timing.tcl
+	$(LAYOUT_ENV) CORNERS=$$* SDC=$(4) SPEF=$$< IN=$(2)/$(TOP).odb REVISION=$(1) REPORT=$$@ \
+	    $(LAYOUT) flow/handoff_timing.tcl > $(2)/work/$$*_timing.log 2>&1
+
+$(2)/$(TOP).lef $(2)/$(TOP)_func.sdc &: $(2)/$(TOP)_slow.spef $(4) $(SDC_FILES) flow/handoff_sdc.tcl
+	$(LAYOUT_ENV) SDC=$(4) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$(2)/$(TOP)_func.sdc LEF=$(2)/$(TOP).lef \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(2)/work/func_sdc.log 2>&1
+
+$(2)/$(TOP)_shift.sdc: $(2)/$(TOP)_slow.spef $(SDC_FILES) flow/handoff_sdc.tcl
+	$(LAYOUT_ENV) SDC=$(SHIFT_SDC) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$$@ \
+	    $(LAYOUT) flow/handoff_sdc.tcl > $(2)/work/shift_sdc.log 2>&1
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_views,$(revision),$(HANDOFF)/$(revision),$(HANDOFF_LAYOUT_$(revision)),$(HANDOFF_SDC_$(revision)))))
 
 # picture of the whole strip
 $(FLOW)/layout.png: $(FLOW)/final.def flow/layout_image.tcl
@@ -193,13 +216,13 @@ $(FLOW)/layout.png: $(FLOW)/final.def flow/layout_image.tcl
 # A whole run takes over 20 minutes and up to 30 GB, so only one may run at a time.
 CHECK_FINAL_DEF := $(FLOW)/final.def
 CHECK_FINAL_NETLIST := $(FLOW)/final.v
-CHECK_SPEF_slow := $(HANDOFF)/$(TOP)_slow.spef
-CHECK_SPEF_typical := $(HANDOFF)/$(TOP)_typical.spef
-CHECK_SPEF_fast := $(HANDOFF)/$(TOP)_fast.spef
+CHECK_SPEF_slow := $(HANDOFF)/base/$(TOP)_slow.spef
+CHECK_SPEF_typical := $(HANDOFF)/base/work/$(TOP)_typical.spef
+CHECK_SPEF_fast := $(HANDOFF)/base/$(TOP)_fast.spef
 -include scripts/checks.mk
 -include murphi/murphi.mk
 
-signoff: $(FLOW)/final.gds handoff
+signoff: $(FLOW)/final.gds handoff-base
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
@@ -208,6 +231,17 @@ signoff: $(FLOW)/final.gds handoff
 timing: $(FLOW)/6_detail_place.odb
 	IN=$< SDC=$(FUNC_SDC) $(LAYOUT) flow/report_timing.tcl > $(FLOW)/6_detail_place_timing.txt 2>&1
 	grep -E "^(worst slack|tns)" $(FLOW)/6_detail_place_timing.txt
+
+# slow-corner paths of the specification's named risks on the final layout
+# The layout is taken as it stands and not rebuilt, because the SPEF must come from sign-off's extraction of the same layout.
+RISK_LAYOUT ?= $(FLOW)/final.odb
+RISK_SPEF ?= build/signoff/$(TOP)/parasitics/SS.spef
+RISK_REPORT ?= $(FLOW)/risk_paths.txt
+.PHONY: risk-paths
+
+risk-paths: $(RISK_LAYOUT) $(RISK_SPEF) flow/report_risk_paths.tcl
+	IN=$(RISK_LAYOUT) SPEF=$(RISK_SPEF) SDC=$(FUNC_SDC) $(LAYOUT) flow/report_risk_paths.tcl > $(RISK_REPORT) 2>&1
+	sed -n '/^worst slack/,/^$$/p;/^risk /,/^$$/p' $(RISK_REPORT)
 
 # bench, coverage and mutants on the RTL
 ci-function:

@@ -185,25 +185,78 @@ adds to it.
 Hand-off views
 ==============
 
-Both revisions (the frozen floorplan and the revision with the L2 bus on the
-eastern quarter) are delivered with the views below. The Makefile builds them
-from the routed databases.
+Both revisions are delivered, the frozen floorplan (``base``) and the
+floorplan revision with the L2 bus on the eastern quarter (``eco``). Each has
+its own set of views, written from its own routed database under
+``build/handoff/base`` and ``build/handoff/eco``. ``make handoff`` builds
+both, and ``make handoff-base`` or ``make handoff-eco`` builds one. The views
+of one revision must be used together, because the pins and the port budgets
+of the two revisions differ.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 28 56
 
    * - View
+     - Files
      - Contents
+   * - Database
+     - ``cdu.odb``
+     - Copy of the filled and routed database of the revision.
    * - GDS
+     - ``cdu.gds``
      - The block's layout, merged with the kit's cell layouts. The kit has no layout of fakeregfile_32x46, so the macros are held as references only.
+   * - Netlist
+     - ``cdu.v``
+     - Final Verilog netlist, with the macros as instances.
    * - LEF
+     - ``cdu.lef``
      - Abstract for the top level, with the outline, the pins and the obstructions.
    * - Liberty
-     - Timing model of the block's ports at the slow and the fast corner.
-   * - Netlist
-     - Final Verilog netlist, with the macros as instances.
+     - ``cdu_slow.lib``, ``cdu_typical.lib``, ``cdu_fast.lib``
+     - Timing model of the block's ports at SS, TT and FF, in function.
    * - SPEF
-     - Parasitics extracted from the final layout, at the slow and the fast corner.
+     - ``cdu_slow.spef``, ``cdu_fast.spef``
+     - Parasitics extracted from the final layout, for the slow and the fast corner.
    * - SDC
-     - The block's constraints, for function and for scan shift.
+     - ``cdu_func.sdc``, ``cdu_shift.sdc``
+     - The block's constraints for function and for scan shift, with the port budgets counted from the layout's mean clock arrival.
+   * - Timing report
+     - ``cdu_slow.rpt``, ``cdu_fast.rpt``
+     - Worst setup and hold slack and total negative slack in function, the ten worst endpoints and the worst path of each path group.
+
+Each corner's Liberty, SPEF and timing report is written in a session that
+has only that corner loaded. With several corners loaded, the fast model can
+take the slow corner's clock-to-output delays, which would hide hold misses
+at the top level. The Liberty models are written from a copy of the
+constraints without the driving cells of the inputs, because the driving cell
+of the clock port would otherwise be counted into every arc.
+
+The two revisions have the same function, outline, clock tree and pins other
+than ``l2_*``, and the same scan shift constraints. They differ as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Frozen floorplan (``base``)
+     - Revision (``eco``)
+   * - L2 pins (``l2_*``)
+     - Western quarter of the south edge
+     - Eastern quarter of the south edge, in the same order
+   * - Snoop budget outside the block
+     - 45% of the mesh period (482 ps)
+     - 55% of the mesh period (589 ps)
+   * - Snoop budget inside the block
+     - 589 ps
+     - 482 ps
+   * - Functional SDC
+     - ``constraints/cdu_func.sdc``
+     - ``constraints/cdu_eco_func.sdc``
+   * - Layout
+     - Routed at RTL freeze
+     - The frozen layout with buffers added on the L2 nets
+
+The snoop budgets apply to ``snp0_*`` and ``snp1_*`` inputs and responses
+alike. The L2, core and AHB-Lite budgets are the same in both revisions.
