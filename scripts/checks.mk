@@ -110,6 +110,8 @@ check-xprop: $(CHECK_MODELS)/kit.v
 
 comma := ,
 
+include scripts/eco_checks.mk
+
 # Each check runs on its bad input from tests/cases and must fail there with the expected report line.
 SELFTEST = $(CHECKS)/selftest
 CHECK_SELF = $(MAKE) --no-print-directory -f scripts/checks.mk CHECKS=$(SELFTEST)
@@ -120,6 +122,11 @@ define expect_failure
 	@for line in $(3); do \
 	    grep -q -F -- "$$line" $(SELFTEST)/$(1).log || { echo "FAIL: $(1) did not report '$$line'"; exit 1; }; \
 	done
+endef
+
+define expect_pass
+	@echo "selftest: $(1)"
+	@$(CHECK_SELF) $(2) > $(SELFTEST)/$(1).log 2>&1 || { tail -n 5 $(SELFTEST)/$(1).log; echo "FAIL: $(1) failed on its good input"; exit 1; }
 endef
 
 check-selftest:
@@ -135,4 +142,16 @@ check-selftest:
 	    CHECK_SCAN_CHAINS=tests/cases/bad_netlist_chains.txt,'FAIL: chain 7:' '15 passed')
 	$(call expect_failure,xprop,check-xprop CHECK_FINAL_NETLIST=tests/cases/bad_netlist.v,'snp0_ready is x')
 	@! grep -q 'core_cmd_ready is' $(SELFTEST)/xprop.log || { echo "FAIL: xprop flagged an output that reset clears"; exit 1; }
+	$(call expect_pass,eco_instances_good,check-eco-instances CHECK_BASE_DEF=tests/cases/eco_base.def \
+	    CHECK_ECO_DEF=tests/cases/eco_revision.def)
+	$(call expect_failure,eco_instances,check-eco-instances CHECK_BASE_DEF=tests/cases/eco_base.def \
+	    CHECK_ECO_DEF=tests/cases/eco_moved.def,'3 instances added or moved' '12.0% of the base' 'moved u_l2_if._102_')
+	$(call expect_failure,eco_instances_missing,check-eco-instances CHECK_BASE_DEF=tests/cases/eco_base.def \
+	    CHECK_ECO_DEF=tests/cases/missing.def,'missing.def can')
+	$(call expect_pass,eco_l2_pins_good,check-eco-l2-pins CHECK_BASE_DEF=tests/cases/eco_base.def \
+	    CHECK_ECO_DEF=tests/cases/eco_revision.def)
+	$(call expect_failure,eco_l2_order,check-eco-l2-pins CHECK_BASE_DEF=tests/cases/eco_base.def \
+	    CHECK_ECO_DEF=tests/cases/eco_swapped.def,'port 2 from the west is l2_req_valid' '2 of 5 ports')
+	$(call expect_failure,eco_l2_side,check-eco-l2-pins CHECK_BASE_DEF=tests/cases/eco_base.def \
+	    CHECK_ECO_DEF=tests/cases/eco_base.def,'planned south 0.75 to 1.00')
 	@echo "selftest: every check failed on its bad input"
