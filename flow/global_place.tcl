@@ -3,6 +3,53 @@ read_db $::env(IN)
 read_constraints
 set_dont_use $dont_use_cells
 
+# l2 registers mid-strip
+# The L2 bus is on the western quarter here and moves to the eastern quarter in the floorplan revision, so the registers next to its pins are held in a band about the die's centre line, where their wires are alike in both revisions.
+proc l2_registers {} {
+    set found {}
+    set seen {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match l2_* [$bterm getName]]} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list [$bterm getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL" || [dict exists $seen $forward,[$net getName]]} continue
+            dict set seen $forward,[$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[$inst isBlock]} continue
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    dict set found [$inst getName] $inst
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict values $found
+}
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set half_band [expr {round(10.0 * $unit)}]
+set region [odb::dbRegion_create $block l2_registers]
+odb::dbBox_create $region [expr {$centre - $half_band}] [$core yMin] [expr {$centre + $half_band}] [$core yMax]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region l2_registers]
+set l2_registers [l2_registers]
+foreach inst $l2_registers {
+    $group addInst $inst
+}
+puts "l2 registers: [llength $l2_registers] held within 10 um of the centre line"
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -15,8 +62,6 @@ foreach register [all_registers -cells] {
         dict set registers [get_full_name $register] 1
     }
 }
-set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
 foreach port [all_inputs -no_clocks] {
     set net [get_nets -of_objects $port]
     set loads [get_pins -of_objects $net -filter "direction==input"]

@@ -321,6 +321,55 @@ if {![llength $ordered]} {
     report "%d ports %s in bus order" [llength $ordered] $target(pins_in_order)
 }
 
+# l2 registers
+# The registers one logic stage from an L2 pin stay near the die's centre line, which the L2 bus reaches alike from either quarter.
+proc l2_registers {} {
+    set found {}
+    set seen {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match l2_* [plain_name [$bterm getName]]]} continue
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list [$bterm getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {$net eq "NULL" || [dict exists $seen $forward,[$net getName]]} continue
+            dict set seen $forward,[$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[$inst isBlock]} continue
+                if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+                    dict set found [$inst getName] $inst
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+                        lappend queue [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict values $found
+}
+set die [$block getDieArea]
+set centre_line [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set l2_registers [l2_registers]
+set farthest 0.0
+foreach inst $l2_registers {
+    set box [$inst getBBox]
+    set offset [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_line)}]]
+    set farthest [expr {max($farthest, $offset)}]
+    if {$offset > $target(l2_register_reach)} {
+        fail "l2 register %s is %.1f um from the centre line, over %.1f" [plain_name [$inst getName]] $offset $target(l2_register_reach)
+    }
+}
+if {![llength $l2_registers]} {
+    fail "no register is one logic stage from an l2 port"
+} else {
+    report "%d l2 registers, the farthest %.1f um from the centre line" [llength $l2_registers] $farthest
+}
+
 # routing layers
 proc layer_number {name} {
     if {![regexp {^M(\d+)$} $name -> number]} {

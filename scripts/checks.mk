@@ -133,7 +133,8 @@ check-selftest:
 	@mkdir -p $(SELFTEST)
 	$(call expect_failure,floorplan,check-floorplan CHECK_PLACED_DEF=tests/cases/floorplan_bad.def \
 	    CHECK_SYNTH_NETLIST=tests/cases/floorplan_bad.v CHECK_SYNCHRONIZERS=tests/cases/floorplan_bad_synchronizers.txt \
-	    CHECK_UTILIZATION=50 CHECK_ASPECT=6,'R180' 'planned north' 'holds synchronizer flop' 'no supply wiring on M8')
+	    CHECK_UTILIZATION=50 CHECK_ASPECT=6,'R180' 'planned north' 'holds synchronizer flop' 'no supply wiring on M8' \
+	    'l2 register u_l2_if.fill_seen_q is 40.1 um from the centre line')
 	$(call expect_failure,clock_slew,check-clock-slew CHECK_FINAL_DEF=tests/cases/clock_slew_bad.def \
 	    CHECK_SDC_func=tests/cases/clock_slew_bad.sdc CHECK_MODES=func CHECK_CORNERS=slow,'limit 55.0 ps' 'FAIL: slew')
 	$(call expect_failure,slvt,check-slvt CHECK_FINAL_DEF=tests/cases/slvt_bad.def,'SLVT is 50.0% of 4 cells')

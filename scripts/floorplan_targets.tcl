@@ -28,6 +28,9 @@ set target(pins) [list \
 set target(pins_west_of) {snp0_* snp1_*}
 set target(pins_in_order) {l2_req_* l2_fill_*}
 
+# registers next to the l2 pins, as the largest distance from the die's centre line in um
+set target(l2_register_reach) 30.0
+
 # scan
 set target(scan_chains) 16
 set target(mesh_chains) {0 14}

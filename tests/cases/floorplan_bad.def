@@ -8,13 +8,14 @@ ROW ROW_0 asap7sc7p5t 1080 1080 N DO 2200 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 2200 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 1620 N DO 2200 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 2200 BY 1 STEP 54 0 ;
-COMPONENTS 4 ;
+COMPONENTS 5 ;
     - u_bank0.g_way\[0\].u_way.u_macro fakeregfile_32x46 + FIXED ( 20000 2000 ) S ;
     - u_bank0.g_way\[1\].u_way.u_macro fakeregfile_32x46 + FIXED ( 40000 2000 ) N ;
     - u_sync.stage_q SDFHx1_ASAP7_75t_R + PLACED ( 5400 1080 ) N ;
     - u_regs.value_q SDFHx1_ASAP7_75t_R + PLACED ( 10800 1080 ) N ;
+    - u_l2_if.fill_seen_q DFFHQNx1_ASAP7_75t_R + PLACED ( 100008 1620 ) N ;
 END COMPONENTS
-PINS 5 ;
+PINS 6 ;
     - clk_mesh + NET clk_mesh + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -35,9 +36,14 @@ PINS 5 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + PLACED ( 60480 42 ) N ;
+    - l2_fill_valid + NET l2_fill_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + PLACED ( 20160 42 ) N ;
 END PINS
-NETS 6 ;
-    - clk_mesh ( PIN clk_mesh ) ( u_sync.stage_q CLK ) ( u_regs.value_q CLK ) + USE SIGNAL ;
+NETS 7 ;
+    - clk_mesh ( PIN clk_mesh ) ( u_sync.stage_q CLK ) ( u_regs.value_q CLK ) ( u_l2_if.fill_seen_q CLK ) + USE SIGNAL ;
+    - l2_fill_valid ( PIN l2_fill_valid ) ( u_l2_if.fill_seen_q D ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_sync.stage_q SE ) ( u_regs.value_q SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_sync.stage_q SI ) + USE SIGNAL ;
     - stage ( u_sync.stage_q QN ) ( u_regs.value_q SI ) ( u_sync.stage_q D ) + USE SIGNAL ;
