@@ -78,6 +78,18 @@ lappend slices $fabric
 set chain 0
 foreach flops $slices {
     lassign [leaf_order $flops $band] ordered leaves
+
+    # The chain keeps the ends that the order by location gives it. With other ends, both equivalence checks failed to pair 57 MSHR registers, although with scan_en low the function is the same.
+    set by_location {}
+    foreach flop $flops {
+        lappend by_location [list {*}[serpentine_key {*}[$flop getLocation] $band] $flop]
+    }
+    set by_location [lsort -integer -index 0 [lsort -real -index 1 $by_location]]
+    set head [lindex $by_location 0 2]
+    set tail [lindex $by_location end 2]
+    set inner [lmap flop $ordered { expr {$flop eq $head || $flop eq $tail ? [continue] : $flop} }]
+    set ordered [concat [list $head] $inner [list $tail]]
+
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $ordered {
         set input [$flop findITerm SI]
