@@ -79,17 +79,6 @@ set chain 0
 foreach flops $slices {
     lassign [leaf_order $flops $band] ordered leaves
 
-    # The chain keeps the ends that the order by location gives it. With other ends, both equivalence checks failed to pair 57 MSHR registers, although with scan_en low the function is the same.
-    set by_location {}
-    foreach flop $flops {
-        lappend by_location [list {*}[serpentine_key {*}[$flop getLocation] $band] $flop]
-    }
-    set by_location [lsort -integer -index 0 [lsort -real -index 1 $by_location]]
-    set head [lindex $by_location 0 2]
-    set tail [lindex $by_location end 2]
-    set inner [lmap flop $ordered { expr {$flop eq $head || $flop eq $tail ? [continue] : $flop} }]
-    set ordered [concat [list $head] $inner [list $tail]]
-
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach flop $ordered {
         set input [$flop findITerm SI]
@@ -101,20 +90,18 @@ foreach flops $slices {
             [$flop findITerm QN] connect $net
         }
     }
-    # timing repair may have taken out the buffer at the chain's end, leaving the port on the last flop's output
-    set buffer [$block findInst scan_out_buffer_$chain]
-    if {$buffer eq "NULL"} {
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        $port disconnect
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
-        $buffer setPlacementStatus PLACED
-        set port_net [odb::dbNet_create $block scan_out_port_$chain]
-        $port connect $port_net
-        [$buffer findITerm Y] connect $port_net
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+
+    # new buffer at the chain's end
+    # Timing repair may have hung functional loads on the old one, since it repeats its flop's output, so the old buffer keeps its loads and the port gets a buffer of its own.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    $port disconnect
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_end_$chain]
     $buffer setLocation {*}[[lindex $ordered end] getLocation]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    $port connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $net
     puts "scan chain $chain: [llength $ordered] flops on $leaves leaves, [count_leaf_changes $ordered] leaf changes"
     incr chain
 }
