@@ -30,7 +30,7 @@ final: $(FLOW)/final.def
 gds: $(FLOW)/final.gds
 layout-image: $(FLOW)/layout.png
 ci: ci-function place check early equivalence
-	$(MAKE) --no-print-directory check-floorplan check-selftest
+	$(MAKE) --no-print-directory check-floorplan check-selftest mutant-proof mutant-proof-selftest
 
 # content stamps: a stage runs again only when the bytes of its inputs or its settings change
 define stamp
@@ -221,6 +221,7 @@ CHECK_SPEF_typical := $(HANDOFF)/base/work/$(TOP)_typical.spef
 CHECK_SPEF_fast := $(HANDOFF)/base/$(TOP)_fast.spef
 -include scripts/checks.mk
 -include murphi/murphi.mk
+include tb/proofs.mk
 
 signoff: $(FLOW)/final.gds handoff-base
 	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \

@@ -134,8 +134,13 @@ testbench, and the protocol and pipeline models are described in
    * - N1
      - A nack from the L2 must carry the nacker's timestamp for the age rules, but this block's own snoop response carries only ack or nack. When this block nacks a remote requester, the mesh has no source for the timestamp that the requester's fill needs.
      - medium
-     - None yet. The interface either gains the holding thread's timestamp on the response or reduces the nack rule to aborting every waiter whose possible-cycle flag is set. The integration notes state the gap.
-     - Open. The protocol model assumes the timestamp of the oldest holding thread arrives with the nack.
+     - The ports stay. The L2 slice sends R - 1 (modulo 2^32) as the nack timestamp, where R is the nacked request's timestamp. Every nacker is older than R, so this is exact for every waiter that R represents, and a waiter that joined after the issue with a timestamp older than R is judged at the entry's next issue. The integration notes state the obligation and the specification the deviation. Row E2 gives the reason the response gains no timestamp.
+     - Protocol model with the nack at R - 1 and a flagged late joiner older than R (1,963,536 states, no error, late joiner cover reached). Bench run mshr, cases nack_source_waiter and nack_source_late_joiner.
+   * - E2
+     - Carrying the nacker's timestamp on the snoop response would add ``snp0_rsp_ts`` and ``snp1_rsp_ts``, 64 outputs. That reopens the RTL freeze and the pin plan, and breaks the frozen function and pins of the floorplan revision.
+     - high
+     - The ports stay. The L2 slice sends R - 1 as the nack timestamp, and the specification states the deviation for late joiners older than R.
+     - Protocol model with the nack at R - 1 and a flagged late joiner older than R. Bench run mshr, cases nack_source_waiter and nack_source_late_joiner.
 
 Three points were noted without a fault. The kit's behavioural model of the
 macro does not compile and ORs each write into the old word, so the project

@@ -85,14 +85,13 @@ The L2 slice
   A grant is shared (read permission) or exclusive (write permission). A
   request with its store bit set needs an exclusive grant to complete its
   stores, and a shared grant to it is reissued as a store.
-* Send a nack with the nacker's timestamp and core ID, so that the block can
-  apply its age rules. Note that this block's own snoop response carries only
-  ack or nack, not the timestamp of the thread that nacked, so the mesh has no
-  source for that field when this block is the nacker. This is an open point
-  of the interface: either the response gains the holding thread's timestamp,
-  or the nack rule is reduced to aborting every flagged waiter. Until it is
-  settled, the L2 slice must not nack on behalf of a core without that
-  core's timestamp.
+* In a nack, put R - 1 (modulo 2^32) in the timestamp field, where R is the
+  timestamp of the request that the nack answers, and the ID of a core that
+  nacked in the core ID field. The snoop response carries only ack or nack,
+  so the slice has no timestamp of the thread that nacked. Every nacker is
+  older than R, so R - 1 gives the nacker's outcome for every waiter that R
+  represents. The deviation for waiters that joined later is stated in
+  *Flurries-CDU specification*, section Nack timestamp.
 * Keep a line busy until its grant is accepted, so that a snoop to this core
   never overtakes a grant of the same line.
 

@@ -574,9 +574,9 @@ L2 fill format
    * - [7:6]
      - Kind: 0 grant shared, 1 grant exclusive, 2 nack, 3 reserved (ignored).
    * - [39:8]
-     - Nacker's timestamp (nack only).
+     - Nack timestamp (nack only), compared as the nacker's in `Nacks and backoff`_. The L2 slice sends the request's timestamp less one.
    * - [46:40]
-     - Nacker's core ID (nack only).
+     - Core ID of a core that nacked (nack only).
    * - [95:47]
      - Ignored.
 

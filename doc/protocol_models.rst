@@ -8,7 +8,7 @@ Message model
 
 The model has two cores, two lines (a scalarset, so the lines are interchangeable) and one L2 home for each line. Core 0 is the block under study with threads 0 and 1. Core 1 has one thread, which is enough for requests to collide, and runs the same resolver rules. Each core holds an L1 permission for each line (invalid, shared or exclusive), the read and write bits of each thread and one MSHR entry for each line.
 
-An MSHR entry holds a waiter bit, a store bit and a transactional flag for each thread. It is issued as a store when any waiter has its store bit, as a transactional request when any waiter has its flag, and with the stamp of the oldest transactional waiter, read at each issue. The home snoops the other core when it holds the line exclusive, or holds it at all and the request is a store. The snooped core decides with its directory bits and its MSHR flags. A plain snoop aborts every conflicting thread and is acked. A transactional snoop is nacked when some conflicting thread is older than the requester, and every younger conflicting thread then sets its possible-cycle flag. Otherwise every conflicting thread aborts and the snoop is acked. A nack reaches the requester as a fill that carries the stamp and core of the oldest holding thread. It aborts every transactional waiter whose flag is set and that is younger than the nacker, and the entry backs off for an arbitrary time. A shared grant completes the waiters without a store bit and reissues the entry as a store when a store waiter is left. An exclusive grant completes every waiter.
+An MSHR entry holds a waiter bit, a store bit and a transactional flag for each thread. It is issued as a store when any waiter has its store bit, as a transactional request when any waiter has its flag, and with the stamp of the oldest transactional waiter, read at each issue. The home snoops the other core when it holds the line exclusive, or holds it at all and the request is a store. The snooped core decides with its directory bits and its MSHR flags. A plain snoop aborts every conflicting thread and is acked. A transactional snoop is nacked when some conflicting thread is older than the requester, and every younger conflicting thread then sets its possible-cycle flag. Otherwise every conflicting thread aborts and the snoop is acked. A nack reaches the requester as a fill that carries the request's stamp R less one and the snooped core, as the L2 slice sends it (*Flurries-CDU specification*, section Nack timestamp). It aborts every transactional waiter whose flag is set and that is younger than R - 1, and the entry backs off for an arbitrary time. A thread can join an entry at any time, also after its issue, so a late joiner older than R is compared with R - 1 and is judged against its own stamp at the next issue. A shared grant completes the waiters without a store bit and reissues the entry as a store when a store waiter is left. An exclusive grant completes every waiter.
 
 Local conflicts follow the specification, with the rules found by the model (see Counterexamples): a request is checked against the other thread's directory bits when it is a hit or an upgrade miss, against the other thread's transactional MSHR flags when it is a miss, and a transactional request is checked against the other thread's plain miss to the same line.
 
@@ -31,11 +31,15 @@ The model checks the following.
    * - Wait cycles
      - There is no pair of threads on the two cores that each wait on the other, where a thread waits on another when its entry backs off and the other thread holds the line against the entry's next issue, unless one of them has its possible-cycle flag set.
    * - Progress
-     - From every state, every transaction can end (commit or abort) and every MSHR entry can complete (two liveness properties).
+     - From every state, every transaction can end (commit or abort) and every MSHR entry can complete (two liveness properties). With the wait-cycle check, these are the model's deadlock checks.
+   * - Nack stamp
+     - For every waiter whose stamp is not older than R, the nack at R - 1 gives the outcome that the oldest holding thread's stamp would give.
+   * - Late joiner
+     - A flagged waiter that joined after the issue, older than R, outlives a nack from an older holder and then aborts at the nack of the issue that carries its stamp. This is a cover, and the run fails when it is not reached.
 
 The following is abstracted:
 
-* Timestamps are the integers 0 and 1 with the core number as tie break, and core 1's stamp is fixed at 0, which with two local values places it oldest, between or youngest. All live stamps are taken to lie within 2^30 of each other, so the signed compare is a total order. The abort with cause age and the tie at a difference of exactly 2^31 are covered by the testbench case ``r9_wraparound``.
+* Timestamps are the integers 0 and 1 with the core number as tie break, and core 1's stamp is fixed at 0, which with two local values places it oldest, between or youngest. The second transaction of local thread 0 takes stamp 2. A nack stamp lies in -1 to 1, where -1 stands for R - 1 with R = 0, which is 2^32 - 1 in the block. All live stamps are taken to lie within 2^30 of each other, so the signed compare is a total order. The abort with cause age and the tie at a difference of exactly 2^31 are covered by the testbench case ``r9_wraparound``.
 * Each message is handled in one step, so cycle-level ordering is left to the pipeline model. A request that finds its line open at the home is accepted in the step that issues it.
 * The home keeps a line busy from accepting a request until the requester has taken its grant, so a snoop never overtakes a grant to the same core.
 * The L1 undoes the stores of an aborted transaction before any other access to the line completes. Data values are not modelled, because with write-through of committed data the data checks reduce to the ownership and speculative-data checks.
@@ -43,6 +47,8 @@ The following is abstracted:
 * Capacity aborts, parity, refusals, resets and the AHB registers are not modelled.
 
 To stay within 300 s the run is cut down as follows. Every thread runs one transaction, and plain accesses come from local thread 1 only (at most three). Accesses that a thread makes after its abort and before the core sees the note, which the specification treats as plain, are left out. Two transactions on each local thread give more than 15 million states, which did not finish in 300 s.
+
+Local thread 0 alone runs a second transaction, younger than every other, which begins only while thread 1's transaction is open with its flag set. This is the least that reaches a flagged late joiner older than R. The flag needs an older local thread that holds, so a request younger than the flagged thread can only come from a later transaction of the holding thread. With the second transaction free to begin whenever thread 1 is open, the model has 5.2 million states and finds no error, but takes 333 s.
 
 Pipeline model
 --------------
@@ -58,7 +64,7 @@ To stay within 300 s a run has at most two requests, three commands, one snoop a
 Results
 -------
 
-Both runs used four threads on a shared machine, so the times are indicative.
+Both runs used four threads on a shared machine, so the times are indicative. The message model was rerun with the nack at R - 1 and the second transaction of local thread 0. The pipeline model, which has no nack stamp, was not rerun, and its figures are those of its earlier run.
 
 .. list-table::
    :header-rows: 1
@@ -70,11 +76,11 @@ Both runs used four threads on a shared machine, so the times are indicative.
      - Time
      - Result
    * - Message
-     - 2 cores, 2 lines, 2 + 1 threads, one transaction each, 3 plain accesses
-     - 1,711,788
-     - 8,552,135
-     - 87 s
-     - no error
+     - 2 cores, 2 lines, 2 + 1 threads, one transaction each and a second on local thread 0, 3 plain accesses
+     - 1,963,536
+     - 9,695,956
+     - 117 s
+     - no error, late joiner cover reached 520 times
    * - Pipeline
      - 1 bank, 1 set x 2 ways, 2 threads, 2 MSHR entries, 2 requests, 3 commands, 1 snoop, 1 fill
      - 8,406,122
@@ -82,7 +88,7 @@ Both runs used four threads on a shared machine, so the times are indicative.
      - 168 s
      - no error
 
-To show that the models can fail, each final model was also run with one rule removed. Each such run stopped with the error shown.
+To show that the models can fail, each final model was also run with one rule removed. Each such run stopped with the error shown. The message rows are from runs of the model with the nack at R - 1.
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +107,20 @@ To show that the models can fail, each final model was also run with one rule re
      - ``c2_store_joins_load``
    * - Message
      - directory check for upgrade misses
-     - conflicting accesses in two live transactions
+     - plain store to a line in a live transaction
      - ``mc_p2_upgrade_store``
    * - Message
      - check against the other thread's plain miss
      - plain access to speculative data
      - ``mc_plain_waiter``
+   * - Message
+     - nack stamp R - 1 (R taken instead)
+     - nack stamp judges a represented waiter unlike the holder
+     - ``nack_source_waiter``
+   * - Message
+     - second transaction of local thread 0
+     - late joiner cover not reached
+     - ``nack_source_late_joiner``
    * - Pipeline
      - tag replacement in the bypass
      - snoop abort differs from the reference
@@ -124,7 +138,7 @@ To show that the models can fail, each final model was also run with one rule re
      - snoop abort differs from the reference
      - ``r6_replacing_mark``
 
-With the possible-cycle flag removed the message model still finds no error. A nack is only given by a thread older than the requester's stamp, and that stamp is the oldest waiter's, so the oldest live transaction is never nacked and every wait chain ends. The flag is kept, because it ends a wait on a yielding thread at the next nack instead of after the older holder ends, but no run depends on it.
+With the possible-cycle flag removed the message model still finds no error, also with the nack at R - 1 and the second transaction of local thread 0 free to begin whenever thread 1 is open (5,109,265 states, 332 s, with the late joiner cover left out because no thread is flagged). A nack is only given by a thread older than the requester's stamp, and that stamp is the oldest waiter's, so the oldest live transaction is never nacked and every wait chain ends. The flag is kept, because it ends a wait on a yielding thread at the next nack instead of after the older holder ends, but no run depends on it.
 
 Counterexamples
 ---------------
@@ -200,7 +214,7 @@ Decisions and open points
 The following were decided in writing the models, and the specification must state them:
 
 * The home keeps a line busy from accepting a request until the requester has accepted its grant, so a snoop for that line never reaches a core while the core's grant is in flight.
-* The nack fill carries the timestamp and core ID of the oldest thread that held the line. The snoop response (``snp0_rsp_nack``, ``snp1_rsp_nack``) carries no timestamp, so the specification must say where the L2 slice finds the nacker's timestamp. The nack rule needs it only to compare against waiters that joined after the issue, so an alternative is to drop the compare and abort every flagged transactional waiter on a nack.
+* The snoop response (``snp0_rsp_nack``, ``snp1_rsp_nack``) carries no timestamp, so the nack fill carries the request's stamp less one and the ID of a core that nacked. This is exact for every waiter that the request's stamp represents, and a late joiner older than it is judged at the entry's next issue. The specification states the deviation (*Flurries-CDU specification*, section Nack timestamp), and the model with this rule finds no error.
 * A request with ``new`` set that replaces a live way takes the capacity abort whether or not it is transactional, and writes the tag, so a plain miss that evicts a transactional line ends its tracking. The pipeline model applies this rule.
 * The L1 undoes the stores of an aborted transaction before another access to the line completes, and stops hitting on a line in a conflicting mode within the passed-snoop window after an acked snoop.
 * A miss refused for lack of an entry still marks and is still checked, and a thread that owns no entry is never refused. The pipeline model checks both.

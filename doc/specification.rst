@@ -146,6 +146,48 @@ the last eight resolve cycles. The resolver keeps them in a history of eight
 entries per bank, against which each transactional hit is compared in step 1
 of its resolve cycle.
 
+Backoff
+=======
+
+The backoff delay of a nack (*Flurries-CDU interface*, section Nacks and
+backoff) is drawn from one 16-bit linear-feedback shift register that all
+MSHR entries share. It is a Fibonacci register with the polynomial
+x^16 + x^14 + x^13 + x^11 + 1. At every ``clk_mesh`` edge the state shifts
+one place toward bit 15, and bit 0 takes the XOR of bits 15, 13, 12 and 10.
+The mesh reset loads the seed 0xACE1. The register still holds the seed in
+the first cycle after the reset synchronizer releases the mesh domain, which
+is the second ``clk_mesh`` edge after ``rst_mesh_n`` rises, and steps at
+every edge from then on.
+
+A nack with resolve cycle X takes bits 14:0 of the state in cycle X-1,
+masked to the bound of that section. The entry's wake time is a 15-bit cycle
+count, so a delay is at most 32,767 cycles.
+
+Nack timestamp
+==============
+
+The nack rule of *Flurries-CDU interface* (section Nacks and backoff)
+compares each transactional waiter with the nacker's timestamp. The snoop
+response carries only ack or nack, and the ports stay as they are, so the L2
+slice has no nacker's timestamp to send. It sends R - 1 (modulo 2^32)
+instead, where R is the timestamp of the request that was nacked
+(*Flurries-CDU integration notes*, section The L2 slice). The block applies
+its rule to the fill's timestamp unchanged.
+
+Every nacker is older than R. A waiter whose timestamp is R or younger,
+which covers every waiter present at the issue and a later joiner that is
+not older than R, is therefore judged exactly as against the nacker, whatever
+the nacker's core ID.
+
+A waiter that joined the entry after the issue with a timestamp older than R
+is compared with R - 1, which is not older than it, so this nack does not
+abort it even when the nacker was older. It is judged at the entry's next
+issue instead, which carries its timestamp because it is then the oldest
+transactional waiter. A flagged late joiner older than R therefore aborts
+with cause cycle one nack later than the rule states, and its entry keeps
+backing off until then. A late joiner at exactly R - 1 is decided by the
+core IDs, as at any tie.
+
 Floorplan
 =========
 
@@ -441,3 +483,7 @@ testbench replays the three cases as ``mc_plain_waiter``,
 ``mc_upgrade_miss`` and ``mc_plain_store_pending``. The fourth fault came
 from the pipeline model and fixed the rule for bypassed marks in
 `Bypasses`_.
+
+The protocol model sends every nack at R - 1 as in `Nack timestamp`_ and
+reaches a flagged late joiner older than R. The testbench checks both sides
+of the rule in ``nack_source_waiter`` and ``nack_source_late_joiner``.

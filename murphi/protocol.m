@@ -1,13 +1,16 @@
 const
   REMOTE_THREADS: 1;
   TRANSACTIONS: 1;
+  HOLDER_TRANSACTIONS: 2;
   PLAIN_ACCESSES: 3;
 
 type
   Core: 0..1;
   Thread: 0..1;
   Line: scalarset(2);
-  Stamp: 0..1;
+  Stamp: 0..2;
+  NackStamp: -1..1;
+  AnyStamp: -1..2;
 
   Mode: enum { Idle, Active };
   Access: enum { Load, Store };
@@ -20,6 +23,7 @@ type
     mode: Mode;
     stamp: Stamp;
     pcycle: boolean;
+    outlivedNack: boolean;
     waiting: boolean;
     waitLine: Line;
     waitAccess: Access;
@@ -34,8 +38,9 @@ type
     sentTx: boolean;
     sentStamp: Stamp;
     fill: FillKind;
-    nackStamp: Stamp;
+    nackStamp: NackStamp;
     nackCore: Core;
+    holderStamp: Stamp;
   end;
 
   CacheLine: record
@@ -59,7 +64,7 @@ var
   home: array [Line] of HomeLine;
 
   -- transactions and plain accesses left for this run
-  transactionsLeft: array [Core] of array [Thread] of 0..TRANSACTIONS;
+  transactionsLeft: array [Core] of array [Thread] of 0..HOLDER_TRANSACTIONS;
   plainLeft: 0..PLAIN_ACCESSES;
 
 function other(c: Core): Core;
@@ -78,7 +83,7 @@ begin
 end;
 
 -- (stamp, core) pairs; the model keeps every live stamp inside the 2^30 window
-function older(stampA: Stamp; coreA: Core; stampB: Stamp; coreB: Core): boolean;
+function older(stampA: AnyStamp; coreA: Core; stampB: AnyStamp; coreB: Core): boolean;
 begin
   return stampA < stampB | (stampA = stampB & coreA < coreB);
 end;
@@ -157,6 +162,7 @@ begin
   -- the core squashes the thread's waiting access when it sees the abort note
   thread[c][t].mode := Idle;
   thread[c][t].pcycle := false;
+  thread[c][t].outlivedNack := false;
   thread[c][t].waiting := false;
   undefine thread[c][t].stamp;
   undefine thread[c][t].waitLine;
@@ -327,7 +333,7 @@ var
   o: Core;
   a: Access;
   hold: boolean;
-  nackStamp: Stamp;
+  holderStamp: Stamp;
   conflict: array [Thread] of boolean;
 begin
   c := home[l].requester;
@@ -340,9 +346,9 @@ begin
     if conflict[t] & cache[c][l].entry.sentTx then
       if older(thread[o][t].stamp, o, cache[c][l].entry.sentStamp, c) then
         if !hold then
-          nackStamp := thread[o][t].stamp;
-        elsif thread[o][t].stamp < nackStamp then
-          nackStamp := thread[o][t].stamp;
+          holderStamp := thread[o][t].stamp;
+        elsif thread[o][t].stamp < holderStamp then
+          holderStamp := thread[o][t].stamp;
         end;
         hold := true;
       end;
@@ -355,9 +361,11 @@ begin
         thread[o][t].pcycle := true;
       end;
     end;
+    -- the response names no holder, so the slice sends the request's stamp less one
     cache[c][l].entry.fill := Nack;
-    cache[c][l].entry.nackStamp := nackStamp;
+    cache[c][l].entry.nackStamp := cache[c][l].entry.sentStamp - 1;
     cache[c][l].entry.nackCore := o;
+    cache[c][l].entry.holderStamp := holderStamp;
     home[l].state := Open;
     return;
   end;
@@ -391,10 +399,21 @@ end;
 
 -- transactions
 
+-- the remote stamp is fixed, as the local stamps 0 and 1 already place it oldest, between or youngest.
+-- local thread 0's second transaction is the youngest and begins only while thread 1 is open and flagged,
+-- so that thread 1 can join its miss late and older than the request.
+function mayBegin(c: Core; t: Thread; s: Stamp): boolean;
+begin
+  if c = 1 then return s = 0; end;
+  if t = 0 & transactionsLeft[c][t] < HOLDER_TRANSACTIONS then
+    return s = 2 & active(c, 1) & thread[c][1].pcycle;
+  end;
+  return s <= 1;
+end;
+
 ruleset c: Core; t: Thread; s: Stamp do
-  -- the remote stamp is fixed, as the local stamps 0 and 1 already place it oldest, between or youngest
   rule "begin"
-    present(c, t) & thread[c][t].mode = Idle & !thread[c][t].waiting & (c = 0 | s = 0)
+    present(c, t) & thread[c][t].mode = Idle & !thread[c][t].waiting & mayBegin(c, t, s)
     & transactionsLeft[c][t] > 0
   ==>
   begin
@@ -424,6 +443,7 @@ ruleset c: Core; t: Thread do
     end;
     thread[c][t].mode := Idle;
     thread[c][t].pcycle := false;
+    thread[c][t].outlivedNack := false;
     undefine thread[c][t].stamp;
   end;
 end;
@@ -468,14 +488,26 @@ ruleset c: Core; l: Line do
       case Nack:
         for t: Thread do
           if entry.waiter[t] & entry.tx[t] & active(c, t) then
+            -- a waiter that the stamp represents is judged as against the holder itself
+            if thread[c][t].stamp >= entry.sentStamp then
+              assert older(entry.nackStamp, entry.nackCore, thread[c][t].stamp, c)
+                     = older(entry.holderStamp, entry.nackCore, thread[c][t].stamp, c)
+                "nack stamp judges a represented waiter unlike the holder";
+            end;
             if thread[c][t].pcycle & older(entry.nackStamp, entry.nackCore, thread[c][t].stamp, c) then
+              cover "late joiner aborts at the nack of the issue with its stamp"
+                thread[c][t].outlivedNack & thread[c][t].stamp = entry.sentStamp;
               abort(c, t);
+            elsif thread[c][t].pcycle & older(entry.holderStamp, entry.nackCore, thread[c][t].stamp, c) then
+              -- only a late joiner older than the request gets here
+              thread[c][t].outlivedNack := true;
             end;
           end;
         end;
         undefine entry.fill;
         undefine entry.nackStamp;
         undefine entry.nackCore;
+        undefine entry.holderStamp;
         undefine entry.sentStore;
         undefine entry.sentTx;
         undefine entry.sentStamp;
@@ -551,6 +583,7 @@ begin
       undefine thread[c][t];
       thread[c][t].mode := Idle;
       thread[c][t].pcycle := false;
+      thread[c][t].outlivedNack := false;
       thread[c][t].waiting := false;
     end;
     for l: Line do
@@ -571,6 +604,7 @@ begin
       transactionsLeft[c][t] := TRANSACTIONS;
     end;
   end;
+  transactionsLeft[0][0] := HOLDER_TRANSACTIONS;
   plainLeft := PLAIN_ACCESSES;
   for l: Line do
     undefine home[l];

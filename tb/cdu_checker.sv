@@ -425,8 +425,11 @@ module cdu_checker (
     rst_prev = rst_mesh_n === 1'b1;
 
     if (in_reset) begin
-      if (rst_mesh_n === 1'b1 && rise_cycle < 0)
+      // the pin rises just after an edge, and the synchronizer releases the logic two edges later
+      if (rst_mesh_n === 1'b1 && rise_cycle < 0) begin
         rise_cycle = cycle;
+        model.seed_lfsr(cycle + 2);
+      end
       if (rise_cycle < 0 && any_ready_output())
         fail("a ready output is not low during mesh reset");
       if (!readies_seen && any_valid_output())

@@ -30,8 +30,6 @@ module cdu_l2_agent (
   int           latency_max = 30;
   int           nack_percent = 20;
   int           shared_percent = 40;
-  int           nack_older_percent = 50;
-  int           nack_far_percent = 3;
   int           ignored_percent = 0;
   int           entries = 64;
 
@@ -39,6 +37,7 @@ module cdu_l2_agent (
   int           peak = 0;
   longint       requests = 0;
   longint       fills = 0;
+  longint       nacks = 0;
   longint       fill_cycle = -1;
 
   initial begin
@@ -78,13 +77,26 @@ module cdu_l2_agent (
       return 1'b0;
     fill_queue.push_back(fill_data(outstanding[i].entry, kind, ts, core));
     outstanding.delete(i);
+    if (kind == FILL_NACK)
+      nacks++;
     return 1'b1;
+  endfunction
+
+  // the slice has no timestamp of the core that nacked, so a nack carries the request's own less one
+  function bit nack(bit [39:0] line, bit [6:0] core);
+    int i;
+    i = find(line);
+    if (i < 0)
+      return 1'b0;
+    return reply(line, FILL_NACK, outstanding[i].ts - 32'd1, core);
   endfunction
 
   function void reply_all(int kind);
     while (outstanding.size() > 0) begin
-      fill_queue.push_back(fill_data(outstanding[0].entry, kind, 0, 0));
+      fill_queue.push_back(fill_data(outstanding[0].entry, kind, (kind == FILL_NACK) ? outstanding[0].ts - 32'd1 : 0, 0));
       outstanding.delete(0);
+      if (kind == FILL_NACK)
+        nacks++;
     end
   endfunction
 
@@ -102,12 +114,8 @@ module cdu_l2_agent (
     ts = o.ts;
     if (roll < nack_percent) begin
       kind = FILL_NACK;
-      if ($urandom_range(99) < nack_far_percent)
-        ts = o.ts + 32'h4000_0000 + $urandom_range(1000);
-      else if ($urandom_range(99) < nack_older_percent)
-        ts = o.ts - $urandom_range(40);
-      else
-        ts = o.ts + $urandom_range(40);
+      ts = o.ts - 32'd1;
+      nacks++;
     end else if (!o.store && $urandom_range(99) < shared_percent) begin
       kind = FILL_SHARED;
     end else begin

@@ -53,7 +53,11 @@ package cdu_ref_pkg;
   localparam int PASSED_WINDOW = 8;
   // l2 request slack: cycles from the issue decision to the pins, and idle cycles tolerated
   localparam int ISSUE_SLACK = 8;
+  // cycles from ready to issue to the l2 request pins, with the bus idle
+  localparam int ISSUE_LATENCY = 3;
   localparam int HISTORY = 1024;
+  // backoff source x^16 + x^14 + x^13 + x^11 + 1, seeded in the mesh reset
+  localparam bit [15:0] LFSR_SEED = 16'hACE1;
 
   typedef enum int {THREAD_IDLE, THREAD_ACTIVE, THREAD_DOOMED} thread_state_e;
   typedef enum int {ENTRY_READY, ENTRY_ISSUED} entry_state_e;
@@ -142,6 +146,7 @@ package cdu_ref_pkg;
     int        retry;
     longint    bound;
     longint    delay;
+    longint    draw;
   } backoff_t;
 
   typedef struct {
@@ -200,6 +205,11 @@ package cdu_ref_pkg;
     bit [3:0]      backoff_max;
     int unsigned   counter[12];
 
+    // backoff source, with its first cycle out of reset and the last state computed
+    longint        lfsr_start;
+    longint        lfsr_cycle;
+    bit [15:0]     lfsr_state;
+
     // threads
     thread_state_e state[2];
     int            doom_cause[2];
@@ -227,6 +237,7 @@ package cdu_ref_pkg;
     longint        m_bound[64];
     longint        m_idle[64];
     bit            m_late_reported[64];
+    longint        m_draw[64];
     int            m_dut_entry[64];
     issue_fields_t m_history[64][$];
     int            dut_to_slot[64];
@@ -299,6 +310,9 @@ package cdu_ref_pkg;
       parity_inject = 1'b0;
       backoff_init = 4'd2;
       backoff_max = 4'd10;
+      lfsr_start = -1;
+      lfsr_cycle = -1;
+      lfsr_state = LFSR_SEED;
       foreach (counter[i])
         counter[i] = 0;
       for (int t = 0; t < 2; t++) begin
@@ -500,12 +514,45 @@ package cdu_ref_pkg;
       return free_count - reserve >= 1;
     endfunction
 
-    function void make_ready(int i, longint bound);
+    function void make_ready(int i, longint bound, longint draw = 0);
       m_state[i] = ENTRY_READY;
       m_ready_cycle[i] = now;
       m_bound[i] = bound;
+      m_draw[i] = draw;
       m_idle[i] = 0;
       m_late_reported[i] = 1'b0;
+    endfunction
+
+    // the backoff source steps once a cycle from the seed it holds in its first cycle out of reset
+    function void seed_lfsr(longint first_cycle);
+      lfsr_start = first_cycle;
+      lfsr_cycle = first_cycle;
+      lfsr_state = LFSR_SEED;
+    endfunction
+
+    function bit [15:0] lfsr_at(longint c);
+      if (lfsr_start < 0 || c <= lfsr_start)
+        return LFSR_SEED;
+      if (c < lfsr_cycle) begin
+        lfsr_cycle = lfsr_start;
+        lfsr_state = LFSR_SEED;
+      end
+      while (lfsr_cycle < c) begin
+        lfsr_state = {lfsr_state[14:0], lfsr_state[15] ^ lfsr_state[13] ^ lfsr_state[12] ^ lfsr_state[10]};
+        lfsr_cycle++;
+      end
+      return lfsr_state;
+    endfunction
+
+    // delay of a nack resolved now, below 2^exponent
+    function longint backoff_draw(int exponent);
+      bit [15:0] state;
+      bit [15:0] mask;
+      if (!backoff_enable)
+        return 0;
+      state = lfsr_at(now - 1);
+      mask = (16'd1 << exponent) - 16'd1;
+      return longint'(state[14:0] & mask[14:0]);
     endfunction
 
     function void free_entry(int i);
@@ -868,7 +915,7 @@ package cdu_ref_pkg;
           if (exponent > int'(backoff_max))
             exponent = backoff_max;
           bound = backoff_enable ? (longint'(1) << exponent) : 1;
-          make_ready(e, bound);
+          make_ready(e, bound, backoff_draw(exponent));
         end
       endcase
     endfunction
@@ -1035,8 +1082,12 @@ package cdu_ref_pkg;
           seen.retry = m_retry[e];
           seen.bound = m_bound[e];
           seen.delay = delay;
+          seen.draw = m_draw[e];
           backoff_seen.push_back(seen);
         end
+        if (delay < m_draw[e] + ISSUE_LATENCY)
+          return $sformatf("line %h reissued %0d cycles after nack %0d, sooner than its drawn delay of %0d and the issue latency",
+                           line, delay, m_retry[e], m_draw[e]);
         // the delay is below the bound; the design's own issue latency and busy bus cycles come on top
         if (stat_issue_latency > 0 && m_idle[e] > stat_issue_latency + m_bound[e] - 2)
           return $sformatf("line %h reissued after %0d idle cycles following nack %0d: bound %0d, issue latency %0d",

@@ -2049,6 +2049,225 @@ module cdu_tb;
     u_chk.end_case();
   endtask
 
+  // one entry nacked on an idle bus reissues exactly the drawn delay and the issue latency after each nack's
+  // resolve cycle, and twenty nacks take its retry count into saturation
+  task automatic case_backoff_draws();
+    localparam int NACKS = 20;
+    bit [39:0] x;
+    int entry;
+    u_chk.begin_case("backoff_draws");
+    reset_all();
+    for (int setting = 0; setting < 3; setting++) begin
+      int first, nacks, drawn, highest;
+      if (setting == 0)
+        reg_write(REG_BACKOFF, 32'h0000_0400);
+      else if (setting == 1)
+        reg_write(REG_BACKOFF, 32'h0000_0803);
+      else
+        reg_write(REG_CTRL, 32'h1);
+      first = u_chk.model.backoff_seen.size();
+      x = fresh_line(setting % 2);
+      miss(setting % 2, x, 0, 1'b0, 1'b0, 1'b0);
+      for (int r = 0; r < NACKS; r++) begin
+        wait_issue(x, entry, 1000);
+        l2_reply(x, FILL_NACK, 32'd5, OLDER_CORE);
+      end
+      wait_issue(x, entry, 1000);
+      l2_reply(x, FILL_EXCLUSIVE);
+      settle();
+
+      nacks = 0;
+      drawn = 0;
+      highest = 0;
+      for (int k = first; k < u_chk.model.backoff_seen.size(); k++) begin
+        backoff_t seen;
+        seen = u_chk.model.backoff_seen[k];
+        if (seen.line != x)
+          continue;
+        nacks++;
+        if (seen.draw > 0)
+          drawn++;
+        if (seen.retry > highest)
+          highest = seen.retry;
+        if (seen.delay != seen.draw + ISSUE_LATENCY)
+          u_chk.fail($sformatf("line %h nack %0d: reissue %0d cycles after the nack, expected the draw %0d and %0d",
+                               x, seen.retry, seen.delay, seen.draw, ISSUE_LATENCY));
+      end
+      if (nacks != NACKS || (setting < 2 && drawn < NACKS / 2) || (setting == 0 && highest != 15))
+        u_chk.fail($sformatf("scenario: setting %0d gave %0d reissues, %0d nonzero draws, retry count up to %0d",
+                             setting, nacks, drawn, highest));
+    end
+    reg_write(REG_CTRL, 32'h3);
+    reg_write(REG_BACKOFF, 32'h0000_0A02);
+    u_chk.end_case();
+  endtask
+
+  // a fill for entry 0 accepted with the miss that allocates it while every other entry is in use, so that the
+  // fill resolves on the new entry whatever the allocation order
+  task automatic case_fill_on_allocation(int bank, int kind, bit store, string name);
+    bit [39:0] z, held;
+    bit thread;
+    int slot;
+    u_chk.begin_case(name);
+    reset_all();
+    fill_mshr(1, 4, 0, 1'b0);
+    fill_mshr(0, u_chk.entries - 4, 2, 1'b0);
+    step(12);
+    if (u_l2.outstanding.size() != u_chk.entries)
+      u_chk.fail($sformatf("scenario: %0d misses outstanding, case wants %0d", u_l2.outstanding.size(), u_chk.entries));
+    held = '0;
+    foreach (u_l2.outstanding[i])
+      if (u_l2.outstanding[i].entry == 6'd0)
+        held = u_l2.outstanding[i].line;
+    slot = u_chk.model.find_entry(held);
+    if (slot < 0)
+      u_chk.fail("scenario: no request names entry 0");
+    thread = (slot >= 0) ? u_chk.model.m_owner[slot] : 1'b0;
+    void'(u_l2.reply(held, FILL_EXCLUSIVE));
+    settle();
+
+    // a nack backs off only on a nonzero draw, taken in the cycle before its resolve cycle (INIT 2)
+    if (kind == FILL_NACK)
+      while ((u_chk.model.lfsr_at(u_chk.cycle + RESOLVE_DELAY) & 16'h3) == 16'h0)
+        step();
+    z = fresh_line(bank);
+    u_drv.push_request(z, thread, store, 1'b0, 1'b1, 3'd4, 1'b0);
+    u_l2.push_raw(6'd0, kind);
+    step();
+    if (u_l2.fill_cycle != u_drv.request_cycle[bank])
+      u_chk.fail($sformatf("scenario: miss accepted in cycle %0d, fill in cycle %0d", u_drv.request_cycle[bank],
+                           u_l2.fill_cycle));
+    step(20);
+    if (kind == FILL_NACK) begin
+      bit backed_off;
+      backed_off = 1'b0;
+      foreach (u_chk.model.backoff_seen[k])
+        if (u_chk.model.backoff_seen[k].line == z && u_chk.model.backoff_seen[k].draw > 0)
+          backed_off = 1'b1;
+      if (!backed_off)
+        u_chk.fail("scenario: the nack on the new entry drew no delay");
+    end
+    reg_check(REG_STATUS);
+    u_l2.reply_all(FILL_EXCLUSIVE);
+    settle(2000);
+    reg_check(REG_STATUS);
+    u_chk.end_case();
+  endtask
+
+  // with backoff off, a nack accepted in cycle f readies its entry in f+4 and puts the reissue into the last
+  // issue stage in f+5. A grant accepted one to three cycles after the nack resolves before, in or after that
+  // cycle, and no request may leave for an entry that the grant has freed.
+  task automatic case_grant_on_reissue();
+    bit [39:0] x;
+    int entry;
+    u_chk.begin_case("grant_on_reissue");
+    reset_all();
+    reg_write(REG_CTRL, 32'h1);
+    for (int gap = 1; gap <= 3; gap++) begin
+      longint nack_cycle;
+      x = fresh_line(gap % 2);
+      miss(0, x, 0, 1'b0, 1'b0, 1'b0);
+      wait_issue(x, entry);
+      void'(u_l2.reply(x, FILL_NACK, 32'd5, OLDER_CORE));
+      step(gap);
+      nack_cycle = u_l2.fill_cycle;
+      u_l2.push_raw(6'(entry), FILL_EXCLUSIVE);
+      step();
+      if (u_l2.fill_cycle - nack_cycle != gap)
+        u_chk.fail($sformatf("scenario: grant accepted %0d cycles after the nack, case wants %0d",
+                             u_l2.fill_cycle - nack_cycle, gap));
+      settle();
+      // the slice still holds a reissue that left before the grant resolved
+      u_l2.clear();
+    end
+    reg_write(REG_CTRL, 32'h3);
+    u_chk.end_case();
+  endtask
+
+  // every entry takes one nack with a nonzero draw while all others wait for their fills, so that each entry
+  // writes its own wake time and reissues exactly the draw and the issue latency after the nack
+  task automatic case_backoff_every_entry();
+    int first, count;
+    u_chk.begin_case("backoff_every_entry");
+    reset_all();
+    fill_mshr(1, 4, 0, 1'b0);
+    fill_mshr(0, u_chk.entries - 4, 2, 1'b0);
+    step(12);
+    if (u_l2.outstanding.size() != u_chk.entries)
+      u_chk.fail($sformatf("scenario: %0d misses outstanding, case wants %0d", u_l2.outstanding.size(), u_chk.entries));
+    first = u_chk.model.backoff_seen.size();
+    for (int e = 0; e < u_chk.entries; e++) begin
+      bit [39:0] line;
+      int entry;
+      line = '0;
+      foreach (u_l2.outstanding[i])
+        if (u_l2.outstanding[i].entry == 6'(e))
+          line = u_l2.outstanding[i].line;
+      if (line == '0) begin
+        u_chk.fail($sformatf("scenario: no request names entry %0d", e));
+        continue;
+      end
+      while ((u_chk.model.lfsr_at(u_chk.cycle + RESOLVE_DELAY) & 16'h3) == 16'h0)
+        step();
+      void'(u_l2.reply(line, FILL_NACK, 32'd5, OLDER_CORE));
+      step();
+      wait_issue(line, entry, 100);
+    end
+
+    count = 0;
+    for (int k = first; k < u_chk.model.backoff_seen.size(); k++) begin
+      backoff_t seen;
+      seen = u_chk.model.backoff_seen[k];
+      count++;
+      if (seen.draw == 0)
+        u_chk.fail($sformatf("scenario: line %h drew no delay", seen.line));
+      if (seen.delay != seen.draw + ISSUE_LATENCY)
+        u_chk.fail($sformatf("line %h: reissue %0d cycles after the nack, expected the draw %0d and %0d",
+                             seen.line, seen.delay, seen.draw, ISSUE_LATENCY));
+    end
+    if (count != u_chk.entries)
+      u_chk.fail($sformatf("scenario: %0d reissues after nacks, case wants %0d", count, u_chk.entries));
+    u_l2.reply_all(FILL_EXCLUSIVE);
+    settle(2000);
+    u_chk.end_case();
+  endtask
+
+  // This case is a known miss and stays out of the sign-off runs. With INIT 0 and MAX 15 the interface bounds
+  // every nack after the count saturates by 2^14, and the design draws below 2^15. The sixteenth nack waits for
+  // a state with bit 14 set, so that the difference shows on its reissue.
+  task automatic case_backoff_saturated_max();
+    bit [39:0] x;
+    int entry;
+    u_chk.begin_case("backoff_saturated_max");
+    reset_all();
+    reg_write(REG_BACKOFF, 32'h0000_0F00);
+    u_chk.model.backoff_seen.delete();
+    x = fresh_line(0);
+    miss(0, x, 0, 1'b0, 1'b0, 1'b0);
+    for (int r = 1; r <= 16; r++) begin
+      wait_issue(x, entry, 40000);
+      if (r == 16) begin
+        bit [15:0] state;
+        state = u_chk.model.lfsr_at(u_chk.cycle + RESOLVE_DELAY);
+        while (!state[14]) begin
+          step();
+          state = u_chk.model.lfsr_at(u_chk.cycle + RESOLVE_DELAY);
+        end
+      end
+      l2_reply(x, FILL_NACK, 32'd5, OLDER_CORE);
+    end
+    wait_issue(x, entry, 70000);
+    l2_reply(x, FILL_EXCLUSIVE);
+    settle();
+    foreach (u_chk.model.backoff_seen[k])
+      if (u_chk.model.backoff_seen[k].delay != u_chk.model.backoff_seen[k].draw + ISSUE_LATENCY)
+        u_chk.fail($sformatf("nack %0d: reissue %0d cycles after the nack, expected the draw %0d and %0d",
+                             k + 1, u_chk.model.backoff_seen[k].delay,
+                             u_chk.model.backoff_seen[k].draw, ISSUE_LATENCY));
+    reg_write(REG_BACKOFF, 32'h0000_0A02);
+    u_chk.end_case();
+  endtask
+
   // the first mark on a word written with bad parity, and a snoop of its set in the same resolve cycle or
   // just after: the lookup counts the parity error and the bad way holds the snooped line
   task automatic case_parity_first_mark();
@@ -2394,6 +2613,109 @@ module cdu_tb;
     end
   endtask
 
+  // nack source: the slice sends the request's timestamp R less one
+  function automatic bit [31:0] request_ts(bit [39:0] line);
+    int i;
+    i = u_l2.find(line);
+    return (i < 0) ? 32'd0 : u_l2.outstanding[i].ts;
+  endfunction
+
+  task automatic expect_request_ts(bit [39:0] line, bit [31:0] ts);
+    int entry;
+    wait_issue(line, entry, 300);
+    if (entry >= 0 && request_ts(line) != ts)
+      u_chk.fail($sformatf("scenario: l2 request for line %h carries ts %h, case wants %h", line, request_ts(line), ts));
+  endtask
+
+  task automatic l2_nack_at_source(bit [39:0] line, bit [6:0] core);
+    int entry;
+    wait_issue(line, entry, 300);
+    if (entry >= 0)
+      void'(u_l2.nack(line, core));
+    step();
+  endtask
+
+  // thread t yields to an older snoop of x while the other thread holds it, which sets t's flag
+  task automatic flag_thread(bit t, bit [31:0] own_ts, bit [31:0] holder_ts, bit [31:0] snoop_ts, bit [39:0] x);
+    command(OP_BEGIN, t, own_ts);
+    command(OP_BEGIN, !t, holder_ts);
+    mark(!t, x, 3, 1'b0, !tag_is(1, x[5:1], 3, x));
+    mark(t, x, 3, 1'b0, 1'b0);
+    step(4);
+    snoop(x, SNOOP_TX_WRITE, OLDER_CORE, snoop_ts);
+    step(6);
+    expect_thread(t, THREAD_ACTIVE);
+    if (!u_chk.model.pcycle[t])
+      u_chk.fail($sformatf("scenario: thread %0d has no possible-cycle flag", t));
+  endtask
+
+  // a flagged waiter that R represents aborts with cause cycle, once alone with R = 0 so that the nack
+  // carries ffffffff, and once as a younger waiter of the other thread's miss
+  task automatic case_nack_source_waiter();
+    u_chk.begin_case("nack_source_waiter");
+    reset_all();
+    for (int v = 0; v < 2; v++) begin
+      bit [39:0] x, y;
+      x = line_of(1, 20 + v, 34'h1E00 + 34'(v));
+      y = fresh_line(0);
+      if (v == 0)
+        flag_thread(0, 32'd0, 32'hFFFF_FFF0, 32'hFFFF_FFF8, x);
+      else
+        flag_thread(0, 32'd100, 32'd10, 32'd50, x);
+      if (v == 1)
+        miss(1, y, 2, 1'b0, 1'b1, !tag_is(0, y[5:1], 2, y));
+      miss(0, y, 2, 1'b0, 1'b1, v == 0 && !tag_is(0, y[5:1], 2, y));
+      expect_request_ts(y, (v == 0) ? 32'd0 : 32'd10);
+      l2_nack_at_source(y, YOUNGER_CORE);
+      step(6);
+      expect_thread(0, THREAD_DOOMED, CAUSE_CYCLE);
+      expect_thread(1, THREAD_ACTIVE);
+      l2_reply(y, FILL_EXCLUSIVE);
+      command(OP_COMMIT, 0);
+      command(OP_COMMIT, 1);
+      settle();
+    end
+    u_chk.end_case();
+  endtask
+
+  // a flagged thread that joins after the issue and is older than R outlives the nack at R - 1, and aborts
+  // when the reissue carries its own timestamp and is nacked
+  task automatic case_nack_source_late_joiner();
+    bit [39:0] x, y;
+    u_chk.begin_case("nack_source_late_joiner");
+    reset_all();
+    x = line_of(1, 22, 34'h1E10);
+    y = fresh_line(0);
+    flag_thread(0, 32'd100, 32'd10, 32'd50, x);
+    command(OP_COMMIT, 1);
+    command(OP_BEGIN, 1, 32'd200);
+    miss(1, y, 2, 1'b0, 1'b1, !tag_is(0, y[5:1], 2, y));
+    expect_request_ts(y, 32'd200);
+    miss(0, y, 2, 1'b0, 1'b1, 1'b0);
+    step(4);
+    l2_nack_at_source(y, OLDER_CORE);
+    step(6);
+    expect_thread(0, THREAD_ACTIVE);
+    expect_thread(1, THREAD_ACTIVE);
+    if (!u_chk.model.pcycle[0])
+      u_chk.fail("scenario: thread 0 lost its possible-cycle flag");
+    expect_request_ts(y, 32'd100);
+    l2_nack_at_source(y, OLDER_CORE);
+    step(6);
+    expect_thread(0, THREAD_DOOMED, CAUSE_CYCLE);
+    expect_thread(1, THREAD_ACTIVE);
+    l2_reply(y, FILL_EXCLUSIVE);
+    command(OP_COMMIT, 0);
+    command(OP_COMMIT, 1);
+    settle();
+    u_chk.end_case();
+  endtask
+
+  task automatic case_nack_source();
+    case_nack_source_waiter();
+    case_nack_source_late_joiner();
+  endtask
+
   // runs
   task automatic run_directed();
     case_r1_merged_miss();
@@ -2450,9 +2772,17 @@ module cdu_tb;
     case_ignored_fills();
     case_reservation_edges();
     case_nack_core_tie();
+    case_nack_source();
     case_grant_on_allocation(1, "grant_after_allocation");
     case_backoff_growth();
     case_grant_on_allocation(0, "grant_in_allocation_cycle");
+    case_backoff_draws();
+    case_fill_on_allocation(0, FILL_EXCLUSIVE, 1'b0, "fill_on_allocation_exclusive");
+    case_fill_on_allocation(1, FILL_EXCLUSIVE, 1'b0, "fill_on_allocation_bank1");
+    case_fill_on_allocation(0, FILL_SHARED, 1'b1, "fill_on_allocation_shared_store");
+    case_fill_on_allocation(1, FILL_NACK, 1'b0, "fill_on_allocation_nack");
+    case_grant_on_reissue();
+    case_backoff_every_entry();
   endtask
 
   task automatic run_regs();
@@ -2522,9 +2852,9 @@ module cdu_tb;
     for (int t = 0; t < 2; t++)
       command(OP_ABORT, t);
     settle(6000);
-    $display("random: %0d marks, %0d joins, %0d refusals, %0d nacks, aborts by cause %p",
+    $display("random: %0d marks, %0d joins, %0d refusals, %0d nacks, %0d l2 nacks, aborts by cause %p",
              u_chk.model.stat_marks, u_chk.model.stat_joins, u_chk.model.stat_refusals, u_chk.model.stat_nacks,
-             u_chk.model.stat_aborts);
+             u_l2.nacks, u_chk.model.stat_aborts);
     u_chk.end_case();
   endtask
 
@@ -2590,7 +2920,7 @@ module cdu_tb;
     $display("cdu_tb: test %s seed %0d mesh period %.4f ns core id %0d", test_name, seed, mesh_period, core_strap);
 
     test_known = test_name inside {"workload", "directed", "ordering", "mshr", "regs", "reset_mesh",
-                                   "reset_fabric", "reset_both", "random"};
+                                   "reset_fabric", "reset_both", "random", "known_misses"};
     if (!test_known) begin
       $display("ERROR unknown test %s", test_name);
       u_chk.total_errors++;
@@ -2609,5 +2939,6 @@ module cdu_tb;
   initial begin wait (started); if (test_name == "reset_fabric") begin case_reset_fabric(); finish_run(); end end
   initial begin wait (started); if (test_name == "reset_both") begin case_reset_both(); finish_run(); end end
   initial begin wait (started); if (test_name == "random") begin run_random(); finish_run(); end end
+  initial begin wait (started); if (test_name == "known_misses") begin case_backoff_saturated_max(); finish_run(); end end
 
 endmodule

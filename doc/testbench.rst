@@ -1,0 +1,285 @@
+=========================
+Flurries-CDU testbench
+=========================
+
+The testbench is a self-checking SystemVerilog bench around one instance of
+``cdu``. It is written from *Flurries-CDU interface* and runs in Verilator,
+as the sign-off command runs it. A reference model applies every transfer
+accepted at the pins in its resolve cycle, in the step order of the
+interface, and a checker compares every output with the model in every mesh
+cycle. A run passes when its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Part
+     - Module
+     - Role
+   * - Driver
+     - ``cdu_driver``
+     - Snoops, requests and commands from queues, and the ready inputs of notes and fills.
+   * - L2 slice
+     - ``cdu_l2_agent``
+     - Takes L2 requests and answers them after a drawn latency with grants and nacks, or as a case orders. Raw fills can name any entry.
+   * - Register master
+     - ``cdu_ahb_master``
+     - Single word AHB-Lite accesses on the fabric clock.
+   * - Checker
+     - ``cdu_checker``
+     - Compares the outputs with the model and follows the mesh reset at the pins.
+   * - Reference model
+     - ``cdu_ref_pkg``
+     - Thread states, directory bits and tags, MSHR entries and registers.
+
+Checks
+======
+
+Snoop responses are checked in exactly cycle c+5 and refusals in cycle k+4.
+Notes and fill notes are checked in order, and each L2 request against the
+entry that holds its line, its fields and the cycle from which the entry may
+issue. Register reads are matched against the model's history over the
+window of the access.
+
+The model holds the backoff register of *Flurries-CDU specification*,
+section Backoff. The checker seeds it two cycles after it sees ``rst_mesh_n``
+high, which is where the reset synchronizer releases the mesh domain, so the
+model knows the draw d of every nack. A request that follows a nack must
+leave no earlier than d + 3 cycles after the nack's resolve cycle, the 3
+being the issue latency, and no later than the bound plus 8 idle cycles of
+the bus. The cases of `Cases for mutants and branches`_ check the exact cycle
+where the bus is idle.
+
+Runs
+====
+
+``make -f tb/tb.mk tb-run`` builds the bench and runs the ten runs below,
+which are also the runs of the sign-off command. Together they take about 5 s
+after a build of about 8 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Contents
+   * - workload
+     - 4,000 cycles with both snoop channels and both request channels busy in every cycle. Every request marks and one in four misses, and the slice answers after 150 to 300 cycles. It prints the throughput and latency figures of the targets table.
+   * - directed
+     - 27 cases: the review cases R1 to R9 and C1 to C5, capacity and parity aborts, tag writes, local conflicts, command states, the protocol-model cases, nacker core ties and far-behind aborts.
+   * - ordering
+     - 59 cases: commits, begins, aborts, marks and replacing marks from 3 cycles before to 3 cycles after a snoop, and the begin-in-window variants.
+   * - mshr
+     - 22 cases: full MSHR and reservation edges, refusal bursts, merged misses, backoff limits and growth, nacks against the possible-cycle flag, nack sources and core ties, ignored fills, fills in the allocation cycle and on a reissue, and the exact backoff draws.
+   * - regs
+     - Reset values, access errors, counters and their saturation.
+   * - reset_mesh
+     - A mesh reset under traffic, the first snoop after reset, and a register access cut by the reset.
+   * - reset_fabric
+     - Fabric resets in the middle of an access and before the first one.
+   * - reset_both
+     - Each reset alone and both together, at every offset of an access.
+   * - random, seed 1
+     - 3,000 cycles of random traffic on small line pools, a slow slice that fills the MSHR for 400 cycles, a mesh reset at mid-run and register reads in the background.
+   * - random, seed 2
+     - As seed 1, with an even core ID, BACKOFF at 0x0401 and timestamps near the wrap.
+
+Cases for mutants and branches
+==============================
+
+The cases below were added to the mshr run. Entry numbers in them come from
+the L2 requests, so no check depends on which free entry the design picks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Case
+     - Stimulus and check
+     - Settles
+   * - ``backoff_draws``
+     - One entry is nacked 20 times on an idle bus at BACKOFF 0x0400 and 0x0803, and with backoff off. Each reissue must leave exactly d + 3 cycles after its nack, and the retry count saturates.
+     - Mutant 18, branch ``cdu_mshr_entry.sv:145`` (else)
+   * - ``backoff_every_entry``
+     - With every entry in use, each entry in turn takes one nack with a nonzero draw and must reissue exactly d + 3 cycles later.
+     - Mutant 95
+   * - ``fill_on_allocation_exclusive``, ``_bank1``, ``_shared_store``, ``_nack``
+     - Every entry is in use and entry 0 is then granted, so it is the only free one. A miss on bank 0 or 1 and a fill for entry 0 are accepted in the same cycle, so the fill resolves on the new entry. The nack waits for a nonzero draw.
+     - Mutant 23, branches ``cdu_mshr.sv:736`` and ``cdu_mshr_entry.sv:204``
+   * - ``grant_on_reissue``
+     - With backoff off, a nack is followed 1, 2 and 3 cycles later by a grant for the same entry. After 2 cycles the grant resolves while the reissue waits in the last issue stage, and no request may then leave.
+     - Mutant 97
+
+A further case, ``backoff_saturated_max``, is a listed miss (`Listed misses`_).
+
+Mutants and coverage
+====================
+
+The figures below come from the sign-off command's bench, coverage and
+mutants checks (``--only bench,coverage,mutants -j 4``), before and after
+these cases, with the default draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Before
+     - After
+     - Bar
+   * - Mutants caught, all modules
+     - 27 of 30
+     - 29 of 30
+     - 26 of 30
+   * - Mutants caught, control logic
+     - 18 of 20
+     - 19 of 20
+     - 14 of 20
+   * - Lines
+     - 965 of 965
+     - 965 of 965
+     - 90%
+   * - Branches
+     - 281 of 284
+     - 284 of 284
+     - 90%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 56 36
+
+   * - Mutant
+     - Change
+     - Settled by
+   * - 18
+     - ``cdu_mshr.sv:771``, the feedback of the backoff register reduced to bit 10
+     - caught, first in run reset_mesh and in ``backoff_draws``
+   * - 21
+     - ``cdu_mshr_entry.sv:137``, keep condition inverted in the logic of ``store_stay`` (entry 5)
+     - survives, proved equivalent (`Store keep`_)
+   * - 23
+     - ``cdu_mshr_entry.sv:122``, ``alloc`` stuck at 0 in the fill hit of entry 0
+     - caught by the ``fill_on_allocation`` cases
+   * - 95
+     - ``cdu_mshr_entry.sv:165``, ``fill_wait`` inverted in the wake enable of entry 38
+     - caught, first in run random seed 1 and in ``backoff_every_entry``
+   * - 97
+     - ``cdu_mshr.sv:831``, entry compare stuck at 0 in ``i2_live``
+     - caught by ``grant_on_reissue``
+   * - 104
+     - ``cdu_mshr_entry.sv:122``, ``valid_q || alloc`` stuck at 1 in the fill hit of entry 3
+     - survives, proved equivalent (`Fill on a free entry`_)
+
+Mutant 95 shows only when entry 38 takes a nack with a nonzero draw, which
+the random nacks of the slice model give by chance, and in a run with fewer
+of them it survived. ``backoff_every_entry`` gives every entry such a nack,
+so it catches the mutant wherever the draw puts it.
+
+Mutant proofs
+=============
+
+``make mutant-proof`` runs the proofs of the two survivors, and
+``make mutant-proof-selftest`` runs each proof on a bad input from
+``tests/cases/``, where it must end in a difference. Both targets are defined
+in ``tb/proofs.mk`` and take about 2 minutes together. A proof that ends
+without an answer or by a time-out fails. The proofs are not part of
+``make ci``.
+
+The proofs of the SBY flow replace the three clock gates of each entry by
+load enables. With ``scan_en`` held at 0 a latch-based gate passes an edge
+exactly when its enable is high before the edge, so this is the gate's cycle
+behaviour. The target checks that all three gates were replaced.
+
+Store keep
+----------
+
+Mutant 21 takes ``store_stay`` from the keep arm when no fill frees or keeps
+the entry, and from ``store_all`` when a fill keeps it. The keep arm is
+``waiter_all & store_all``, and an entry never holds a store bit without its
+waiter bit, because allocations and joins set the two together, a keep leaves
+them equal and a free clears both. Both arms are therefore equal in every
+state reached from a reset. The equivalence checker proves
+``cdu_mshr_entry`` with the change equal to the entry from a reset, after it
+has proved the mutant's netlist against the mutant. The change is kept as
+``tb/proofs/store_keep.patch``.
+
+Fill on a free entry
+--------------------
+
+Mutant 104 lets a fill hit entry 3 whenever the fill names it. It differs
+from the design only for a fill that names an entry neither in use nor being
+allocated. The MSHR gives such a fill no effect, since ``fill_free``,
+``fill_keep`` and ``fill_nack`` all need ``fx_valid``, which is set only for
+an entry that stays in use, was allocated in the cycle before the fill, or is
+allocated in the fill's own resolve cycle. With the three low, the entry's
+next state is its present state and only its control clock gate opens.
+
+Two proofs show this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 54 26
+
+   * - Proof
+     - Property
+     - Engine
+   * - ``free_entry_fill``
+     - In ``cdu_mshr`` at 52 entries, from any state with a reset in the first cycle, a fill that names an entry neither valid nor allocated has ``fill_free``, ``fill_keep`` and ``fill_nack`` low. This holds for every entry.
+     - k-induction to depth 10, smtbmc with z3, 2 minutes
+   * - ``entry_miter``
+     - From a start of zeros, the entry with the change (``tb/proofs/fill_hit_free_entry.patch``) and the entry give equal outputs in every cycle for all inputs that keep the rule above.
+     - abc pdr, 1 s
+
+The inputs of an entry come from MSHR registers and pins, never
+combinationally from an entry's outputs. Up to the first cycle in which the
+two designs differ, the mutant entry therefore sees the design's inputs, for
+which the first proof holds the rule, so the second proof leaves no such
+cycle.
+
+The equivalence checker gave no answer on ``cdu_mshr`` with the change in
+three runs of 618 s to 809 s, with three settings for the registers that no
+reset sets. It found no relation between the registers of the two designs,
+because the rule above spans the fill pipeline and is no correspondence of
+registers. Its messages are quoted in *Tools*, section Mutant equivalence.
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Proof
+     - Bad input
+     - Result
+   * - Store keep
+     - ``mutant_inequivalent.patch``, in which the fill hit loses ``alloc``
+     - not equivalent
+   * - ``entry_miter``
+     - ``mutant_inequivalent.patch``
+     - counterexample
+   * - ``free_entry_fill``
+     - ``fill_guard_broken.patch``, in which bank 0's ``ahead_fill`` ignores a fill that freed the entry it allocated
+     - counterexample at step 4
+
+Listed misses
+=============
+
+``backoff_saturated_max`` runs only as ``+test=known_misses``, outside the
+sign-off runs, and fails. At BACKOFF 0x0F00 (INIT 0, MAX 15) its sixteenth
+nack was reissued 32,316 cycles after the nack, where the interface allows
+less than 2^14 + 3. The design takes the exponent as INIT plus the count
+before the nack, which equals INIT + r - 1 until the count saturates and is
+INIT + 15 from the sixteenth nack on. The two differ only at INIT 0 and
+MAX 15. The RTL is frozen, so either the rule of *Flurries-CDU interface*,
+section Nacks and backoff, is amended or the miss stays listed. The model
+follows the interface, and its general check allows the longer delay.
+
+What was run
+============
+
+The ten runs passed in Verilator, and the sign-off command's bench, coverage
+and mutants checks passed with the figures above. ``make mutant-proof`` and
+``make mutant-proof-selftest`` passed, and the known-miss run failed as
+listed. The four-state runs of the simulator, the gate-level runs and the
+rest of the sign-off were not run for these changes.
