@@ -90,7 +90,20 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 9,262
      - :doc:`signoff_at_freeze`
+   * - Rebuilt base, commit b813971
+     - whole sign-off
+     - +68.3
+     - 0
+     - +13.6
+     - 41
+     - 0
+     - 9,262
+     - :doc:`base_signoff`, :doc:`hold_repair`
 
-The setup and hold of runs 6, 10, 11 and the freeze are sign-off's; the others are the
+The setup and hold of runs 6, 10, 11, the freeze and the rebuilt base are sign-off's; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
 buffers; sign-off's cell area leaves out fill, decap and taps.
+
+The worst paths of the specification's named risks are recorded apart, for
+the frozen layout in :doc:`risk_paths` and for the rebuilt base in
+:doc:`base_signoff`.
