@@ -99,8 +99,26 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 9,262
      - :doc:`base_signoff`, :doc:`hold_repair`
+   * - Floorplan revision, trial
+     - global route
+     - +11.3
+     - 0
+     - +17.4
+     - 0
+     - n/a
+     - n/a
+     - :doc:`floorplan_revision`
+   * - Floorplan revision
+     - routed, partial sign-off
+     - +53.2
+     - 0
+     - +17.4
+     - 0
+     - not run
+     - 9,328
+     - :doc:`floorplan_revision`
 
-The setup and hold of runs 6, 10, 11, the freeze and the rebuilt base are sign-off's; the others are the
+The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base and the floorplan revision are sign-off's; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
 buffers; sign-off's cell area leaves out fill, decap and taps.
 
