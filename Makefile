@@ -12,7 +12,8 @@ OUTLINE ?= 337.068 56.430
 FLOW := build/flow
 FUNC_SDC := constraints/cdu_func.sdc
 SHIFT_SDC := constraints/cdu_shift.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+# the revision's own constraints are read by its ECO stages only
+SDC_FILES := $(filter-out constraints/cdu_eco_%,$(wildcard constraints/*.sdc))
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 export THREADS FLOW_HOME
@@ -222,10 +223,17 @@ CHECK_SPEF_fast := $(HANDOFF)/base/$(TOP)_fast.spef
 -include scripts/checks.mk
 -include murphi/murphi.mk
 include tb/proofs.mk
+include eco/eco.mk
 
-signoff: $(FLOW)/final.gds handoff-base
-	status=0; signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+# Both revisions are built first, then signed off one after the other. SIGNOFF_FLAGS=--record records the figures.
+SIGNOFF_FLAGS ?=
+
+signoff: $(FLOW)/final.gds eco handoff
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	exit $$status
 
 # slow-corner timing of the placed design

@@ -257,10 +257,12 @@ compares and the hold buffers of the macro inputs. A bank's row is therefore
 3 x (2 x 6.08 um + 10 um) = 66.5 um, about 70 um with clearance. Macros stay
 upright (R0 and MY only).
 
-The L2 interface registers sit near the middle of the south band, so the L2
-pins are about three eighths of the width away from them in both revisions.
-The south band keeps free sites along the route to the eastern quarter for
-the revision's buffers.
+The registers one logic stage from an L2 pin are held within 10 um of the
+die's centre line, so the L2 pins are about three eighths of the width away
+from them in both revisions. The revision's repeaters on the L2 connections
+stay in the south band under the macro rows. Between the rows the snoop and
+MSHR wiring leaves the south band only 3 to 6 free tracks per routing cell
+edge, so there the repeaters are spread over the core's whole height.
 
 Pins
 ----

@@ -6,6 +6,9 @@ CHECK_ECO_NETLIST ?= $(CHECK_ECO_FLOW)/final.v
 CHECK_ECO_SDC_func ?= constraints/cdu_eco_func.sdc
 CHECK_ECO_SCAN_CHAINS ?= $(CHECK_SCAN_CHAINS)
 CHECK_ECO_REPORTS ?= build/eco_checks
+CHECK_ECO_SPEF_slow ?= build/handoff/eco/$(CHECK_TOP)_slow.spef
+CHECK_ECO_SPEF_typical ?= build/handoff/eco/work/$(CHECK_TOP)_typical.spef
+CHECK_ECO_SPEF_fast ?= build/handoff/eco/$(CHECK_TOP)_fast.spef
 
 .PHONY: checks-eco check-eco-instances check-eco-l2-pins
 
@@ -31,5 +34,5 @@ checks-eco:
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk CHECKS=$(CHECK_ECO_REPORTS) \
 	    CHECK_BASE_DEF=$(CHECK_BASE_DEF) CHECK_ECO_DEF=$(CHECK_ECO_DEF) CHECK_FINAL_DEF=$(CHECK_ECO_DEF) \
 	    CHECK_FINAL_NETLIST=$(CHECK_ECO_NETLIST) CHECK_SCAN_CHAINS=$(CHECK_ECO_SCAN_CHAINS) CHECK_SDC_func=$(CHECK_ECO_SDC_func) \
-	    $(foreach corner,$(CHECK_CORNERS),CHECK_SPEF_$(corner)=$(CHECK_ECO_FLOW)/$(CHECK_TOP)_$(corner).spef) \
+	    $(foreach corner,$(CHECK_CORNERS),CHECK_SPEF_$(corner)=$(CHECK_ECO_SPEF_$(corner))) \
 	    check-eco-instances check-eco-l2-pins check-slvt check-clock-slew check-scan-shift check-xprop
