@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review, and S1 to S5 from a second reading
 of the plan. M1 to M4 are counterexamples of the protocol and pipeline
-models, T1 was found by the testbench, and P1 by timing after placement. The
+models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, and E1 to E3 from a review of the floorplan revision. The
 plan or the design was fixed for each finding, and the table gives the test
 or run that covers each fix. Bench runs and case names are those of the top-level
 testbench, and the protocol and pipeline models are described in
@@ -141,6 +141,16 @@ testbench, and the protocol and pipeline models are described in
      - high
      - The ports stay. The L2 slice sends R - 1 as the nack timestamp, and the specification states the deviation for late joiners older than R.
      - Protocol model with the nack at R - 1 and a flagged late joiner older than R. Bench run mshr, cases nack_source_waiter and nack_source_late_joiner.
+   * - E1
+     - The base floorplan constrained only the L2 pins, so the placer put the L2 registers beside the western pins (x of 47 to 112 um). Moved to the eastern quarter, each pin of the revision is 162 to 227 um from its register, and about 138 live L2 nets share the south band below bank 0 with the MSHR's nets, beside a macro row that already overflowed by 11 tracks.
+     - high
+     - The revision was first tried at global route on the frozen base: no overflow in the south band, but ``l2_req_ready`` kept 11.3 ps of setup slack, short of the 100 ps asked. The base placement therefore holds the 243 registers one logic stage from an L2 pin within 10 um of the die's centre line, the floorplan check fails any of them more than 30 um from it, and the base was signed off again. On the rebuilt base the trial again has no south band overflow, and the ready and valid paths of the L2 request keep +27.6 ps at global route and +75.6 ps once routed and extracted.
+     - The trial and the revision in *Runs*, sections Floorplan revision on the frozen layout and Base layout for the floorplan revision; the floorplan check's L2 register item and its bad input.
+   * - E3
+     - The L2 wire budget used the raw 589 ps that a 45% outside delay leaves. Less 32 ps of uncertainty, up to 30 ps of port register offset, clock to output or setup and 5% OCV, about 450 ps remain for 215 to 271 um of wire, and ``l2_req_ready`` then fans out to the request skid buffer.
+     - low
+     - The budget is taken as about 450 ps, and ``l2_req_ready`` is judged on its own path through the skid buffer's enables, which leaves its wire about 100 ps on the frozen base.
+     - The revision's sign-off at the slow corner and the L2 paths of the trial in *Runs*, section Floorplan revision on the frozen layout.
 
 Three points were noted without a fault. The kit's behavioural model of the
 macro does not compile and ORs each write into the old word, so the project
