@@ -7,7 +7,7 @@ ECO_SETTINGS = REPEATER_CELL=BUFx12f_ASAP7_75t_L REPEATER_SPACING=100
 ECO_ENV = SDC=$(ECO_FUNC_SDC) CORNERS="$(CORNERS)"
 ECO_COMMON = flow/setup.tcl eco/l2_nets.tcl
 
-.PHONY: eco eco-trial
+.PHONY: eco eco-trial eco-layout-image
 
 eco: $(ECO)/final.gds $(ECO)/final.def $(ECO)/changes.rpt
 
@@ -77,3 +77,10 @@ $(ECO)/changes.rpt: $(ECO)/final.def $(ECO_BASE_ODB) eco/compare_base.tcl
 	BASE=$(ECO_BASE_ODB) IN=$(ECO)/final.odb REPORT=$@.new CHANGE_LIMIT=4 $(LAYOUT) eco/compare_base.tcl > $(ECO)/changes.log 2>&1
 	mv $@.new $@
 	head -3 $@
+
+# picture of the revision, with the L2 connections drawn
+eco-layout-image: $(ECO)/layout.png
+
+$(ECO)/layout.png: $(ECO)/final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(GDS_LEFS)" DEF=$< IMAGE=$(abspath $@) KEEP_CELLS='l2_repeater*' KEEP_PORTS='l2_*' \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(ECO)/layout_image.log 2>&1
