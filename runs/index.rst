@@ -99,7 +99,7 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 9,262
      - :doc:`base_signoff`, :doc:`hold_repair`
-   * - Floorplan revision, trial
+   * - Floorplan revision on the frozen layout, trial
      - global route
      - +11.3
      - 0
@@ -108,7 +108,7 @@ that stock blocks do not have, and area is the standard-cell area.
      - n/a
      - n/a
      - :doc:`floorplan_revision`
-   * - Floorplan revision
+   * - Floorplan revision on the frozen layout
      - routed, partial sign-off
      - +53.2
      - 0
@@ -117,8 +117,26 @@ that stock blocks do not have, and area is the standard-cell area.
      - not run
      - 9,328
      - :doc:`floorplan_revision`
+   * - Release 1.0, base, commit 4a917f6
+     - whole sign-off
+     - +68.3
+     - 0
+     - +13.6
+     - 41
+     - 0
+     - 9,262
+     - :doc:`release_1_0`
+   * - Release 1.0, revision, commit 4a917f6
+     - whole sign-off
+     - +18.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 9,309
+     - :doc:`release_1_0`
 
-The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base and the floorplan revision are sign-off's; the others are the
+The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision and the release are sign-off's; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
 buffers; sign-off's cell area leaves out fill, decap and taps.
 
