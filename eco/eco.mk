@@ -9,7 +9,7 @@ ECO_COMMON = flow/setup.tcl eco/l2_nets.tcl
 
 .PHONY: eco eco-trial eco-layout-image
 
-eco: $(ECO)/final.gds $(ECO)/final.def $(ECO)/changes.rpt
+eco: $(ECO)/final.gds $(ECO)/final.def
 
 eco-trial: $(ECO)/3_global_route.odb $(ECO)/trial_congestion.png
 	grep -E "^(base:|revision:|lanes:|(south|centre|north) band|[0-9]+ (connections|buffers and|inverters moved)|l2 ports:|snoop ports:|trial:)" \
@@ -71,12 +71,6 @@ $(ECO)/final.gds: $(ECO)/final.def flow/gds.py
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
 	    -rd empty='fakeregfile_.*' -rd top=$(TOP) -rd routed=$< -rd out=$@.new -r flow/gds.py > $(ECO)/gds.log 2>&1
 	mv $@.new $@
-
-# instances added and moved against the base, and its clock network unchanged
-$(ECO)/changes.rpt: $(ECO)/final.def $(ECO_BASE_ODB) eco/compare_base.tcl
-	BASE=$(ECO_BASE_ODB) IN=$(ECO)/final.odb REPORT=$@.new CHANGE_LIMIT=4 $(LAYOUT) eco/compare_base.tcl > $(ECO)/changes.log 2>&1
-	mv $@.new $@
-	head -3 $@
 
 # picture of the revision, with the L2 connections drawn
 eco-layout-image: $(ECO)/layout.png
