@@ -275,6 +275,23 @@ MAX 15. The RTL is frozen, so either the rule of *Flurries-CDU interface*,
 section Nacks and backoff, is amended or the miss stays listed. The model
 follows the interface, and its general check allows the longer delay.
 
+Fixed configurations
+====================
+
+The fixed configurations run a patched copy of the testbench
+(``eco/fix/bench.patch``) on the RTL with the backoff fix. Its model holds the
+reissue after every nack to the draw exactly. The request must not be at the
+pins before cycle X+3+d, and in every later cycle until it is, ``l2_req_valid``
+must be high for another request, accepted or held by ``l2_req_ready`` low.
+Each idle cycle is judged after its own resolve cycle, so a fill that resolves
+on the entry in that cycle and withdraws its request is not counted. The patch
+also adds the run ``backoff``, which runs ``backoff_saturated_max`` among the
+sign-off runs of these configurations, while the 1.0 configurations keep the
+case as a listed miss under ``known_misses``. ``make fix-bench`` runs all
+eleven runs, and ``make fix-bench-selftest`` runs ``backoff`` on the 1.0 RTL,
+where the reissue check must report the sixteenth nack, and on the fixed RTL,
+where it must pass.
+
 What was run
 ============
 
