@@ -55,7 +55,8 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 	cat $(FLOW)/synth/summary.txt
 
 # floorplan, scan swap and power grid
-LAYOUT_ENV = SDC=$(FUNC_SDC) SYNCHRONIZERS=$(FLOW)/synth/synchronizers.txt
+SYNC_ENV = SYNCHRONIZERS=$(FLOW)/synth/synchronizers.txt
+LAYOUT_ENV = SDC=$(FUNC_SDC) $(SYNC_ENV)
 
 $(FLOW)/2_floorplan.stamp: $(FLOW)/synth/$(TOP).v FORCE
 	$(call stamp,$< $(FLOW)/synth/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(SDC_FILES),UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) OUTLINE=$(OUTLINE))
@@ -153,16 +154,20 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
 	    -rd empty='fakeregfile_.*' -rd top=$(TOP) -rd routed=$< -rd out=$@.new -r flow/gds.py > $(FLOW)/gds.log 2>&1
 	mv $@.new $@
 
-# hand-off views of both revisions, each in a folder of its own
+# hand-off views of every revision, each in a folder of its own
 # Each corner's Liberty, SPEF and timing report come from a session of their own, since with several corners loaded a view can take another corner's delays.
 HANDOFF := build/handoff
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco fix eco_fix
 HANDOFF_LIBERTY_CORNERS := slow typical fast
 HANDOFF_CORNERS := slow fast
 HANDOFF_LAYOUT_base := $(FLOW)
 HANDOFF_LAYOUT_eco := build/eco
+HANDOFF_LAYOUT_fix := build/fix/base
+HANDOFF_LAYOUT_eco_fix := build/fix/eco
 HANDOFF_SDC_base := $(FUNC_SDC)
 HANDOFF_SDC_eco := constraints/cdu_eco_func.sdc
+HANDOFF_SDC_fix := $(FUNC_SDC)
+HANDOFF_SDC_eco_fix := constraints/cdu_eco_func.sdc
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -187,22 +192,22 @@ $(2)/work/constraints/$(notdir $(4)): $(4) $(SDC_FILES)
 	for sdc in $(sort $(4) $(SDC_FILES)); do grep -v '^set_driving_cell' $$$$sdc > $$(@D)/$$$$(basename $$$$sdc); done
 
 $(2)/$(TOP)_%.lib: $(2)/$(TOP).odb $(2)/work/constraints/$(notdir $(4)) flow/handoff_views.tcl
-	$(LAYOUT_ENV) CORNERS=$$* SDC=$(2)/work/constraints/$(notdir $(4)) IN=$(2)/$(TOP).odb SPEF=$(2)/work/$(TOP)_$$*.spef \
+	$(SYNC_ENV) CORNERS=$$* SDC=$(2)/work/constraints/$(notdir $(4)) IN=$(2)/$(TOP).odb SPEF=$(2)/work/$(TOP)_$$*.spef \
 	    LIBRARY=$(TOP)_$$* TOP=$(TOP) LIBERTY=$$@ $(LAYOUT) flow/handoff_views.tcl > $(2)/work/$$*_views.log 2>&1
 
 $(2)/$(TOP)_%.spef: $(2)/$(TOP)_%.lib
 	cp $(2)/work/$(TOP)_$$*.spef $$@
 
 $(2)/$(TOP)_%.rpt: $(2)/$(TOP)_%.spef $(4) $(SDC_FILES) flow/handoff_timing.tcl
-	$(LAYOUT_ENV) CORNERS=$$* SDC=$(4) SPEF=$$< IN=$(2)/$(TOP).odb REVISION=$(1) REPORT=$$@ \
+	$(SYNC_ENV) CORNERS=$$* SDC=$(4) SPEF=$$< IN=$(2)/$(TOP).odb REVISION=$(1) REPORT=$$@ \
 	    $(LAYOUT) flow/handoff_timing.tcl > $(2)/work/$$*_timing.log 2>&1
 
 $(2)/$(TOP).lef $(2)/$(TOP)_func.sdc &: $(2)/$(TOP)_slow.spef $(4) $(SDC_FILES) flow/handoff_sdc.tcl
-	$(LAYOUT_ENV) SDC=$(4) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$(2)/$(TOP)_func.sdc LEF=$(2)/$(TOP).lef \
+	$(SYNC_ENV) SDC=$(4) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$(2)/$(TOP)_func.sdc LEF=$(2)/$(TOP).lef \
 	    $(LAYOUT) flow/handoff_sdc.tcl > $(2)/work/func_sdc.log 2>&1
 
 $(2)/$(TOP)_shift.sdc: $(2)/$(TOP)_slow.spef $(SDC_FILES) flow/handoff_sdc.tcl
-	$(LAYOUT_ENV) SDC=$(SHIFT_SDC) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$$@ \
+	$(SYNC_ENV) SDC=$(SHIFT_SDC) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$$@ \
 	    $(LAYOUT) flow/handoff_sdc.tcl > $(2)/work/shift_sdc.log 2>&1
 endef
 
@@ -224,16 +229,28 @@ CHECK_SPEF_fast := $(HANDOFF)/base/$(TOP)_fast.spef
 -include murphi/murphi.mk
 include tb/proofs.mk
 include eco/eco.mk
+include eco/fix/fix.mk
 
-# Both revisions are built first, then signed off one after the other. SIGNOFF_FLAGS=--record records the figures.
+# Release 1.1 signs off the two fixed revisions, and RELEASE=1.0 the base and the floorplan revision as they were released.
+# Every layout is built first, then the configurations are signed off one after the other. SIGNOFF_FLAGS=--record records the figures.
+RELEASE ?= 1.1
 SIGNOFF_FLAGS ?=
+SIGNOFF_CONFIGS_1.0 := $(TOP) $(TOP)_eco
+SIGNOFF_CONFIGS_1.1 := $(TOP)_fix $(TOP)_eco_fix
+SIGNOFF_LAYOUTS_1.0 := $(FLOW)/final.gds eco handoff-base handoff-eco
+SIGNOFF_LAYOUTS_1.1 := $(FLOW)/final.gds eco fix handoff-fix handoff-eco_fix
+SIGNOFF_CHECKS_1.0 := checks checks-eco
+SIGNOFF_CHECKS_1.1 := checks-fix checks-eco-fix
 
-signoff: $(FLOW)/final.gds eco handoff
+signoff: $(SIGNOFF_LAYOUTS_$(RELEASE))
+	@test -n "$(SIGNOFF_CONFIGS_$(RELEASE))" || { echo "no release $(RELEASE)"; exit 1; }
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory -k checks-eco || status=1; \
+	for config in $(SIGNOFF_CONFIGS_$(RELEASE)); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for checks in $(SIGNOFF_CHECKS_$(RELEASE)); do \
+	    $(MAKE) --no-print-directory -k $$checks || status=1; \
+	done; \
 	exit $$status
 
 # slow-corner timing of the placed design

@@ -184,13 +184,21 @@ adds to it.
 Hand-off views
 ==============
 
-Both revisions are delivered, the frozen floorplan (``base``) and the
-floorplan revision with the L2 bus on the eastern quarter (``eco``). Each has
-its own set of views, written from its own routed database under
-``build/handoff/base`` and ``build/handoff/eco``. ``make handoff`` builds
-both, and ``make handoff-base`` or ``make handoff-eco`` builds one. The views
-of one revision must be used together, because the pins and the port budgets
-of the two revisions differ.
+Release 1.1 delivers two revisions, the frozen floorplan with the backoff
+fix (``fix``) and the floorplan revision with the L2 bus on the eastern
+quarter and the same fix (``eco_fix``). Their views replace those of release
+1.0 (``base`` and ``eco``), which stay buildable for reference. The backoff
+exponent is the only functional difference between the two releases. At
+BACKOFF INIT 0 and MAX 15, the nack after the retry count has saturated
+draws its delay below 2^14 cycles, as section Nacks and backoff of
+*Flurries-CDU interface* gives, where release 1.0 drew it below 2^15.
+
+Each revision has its own set of views, written from its own routed database
+under ``build/handoff/fix``, ``build/handoff/eco_fix``,
+``build/handoff/base`` and ``build/handoff/eco``. ``make handoff`` builds all
+four, and ``make handoff-fix`` or ``make handoff-eco_fix`` builds one. The
+views of one revision must be used together, because the pins and the port
+budgets of the floorplan revisions differ.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +239,10 @@ at the top level. The Liberty models are written from a copy of the
 constraints without the driving cells of the inputs, because the driving cell
 of the clock port would otherwise be counted into every arc.
 
-The two revisions have the same function, outline, clock tree and pins other
-than ``l2_*``, and the same scan shift constraints. They differ as follows.
+The two floorplans have the same function within a release, the same
+outline, clock tree and pins other than ``l2_*``, and the same scan shift
+constraints. They differ as follows, for ``fix`` and ``eco_fix`` as for
+``base`` and ``eco``.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +264,8 @@ than ``l2_*``, and the same scan shift constraints. They differ as follows.
      - ``constraints/cdu_func.sdc``
      - ``constraints/cdu_eco_func.sdc``
    * - Layout
-     - Routed at RTL freeze
-     - The frozen layout with buffers added on the L2 nets
+     - Routed at RTL freeze, with four cells of the fix added
+     - The frozen layout with buffers added on the L2 nets, and the same four cells
 
 The snoop budgets apply to ``snp0_*`` and ``snp1_*`` inputs and responses
 alike. The L2, core and AHB-Lite budgets are the same in both revisions.
