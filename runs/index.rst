@@ -135,6 +135,24 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 9,309
      - :doc:`release_1_0`
+   * - Release 1.0, base, commit 5d7875b, lock applied
+     - whole sign-off
+     - +68.3
+     - 0
+     - +13.6
+     - 41
+     - 0
+     - 9,262
+     - :doc:`release_1_0`
+   * - Release 1.0, revision, commit 5d7875b, lock applied
+     - whole sign-off
+     - +18.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 9,309
+     - :doc:`release_1_0`
 
 The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision and the release are sign-off's; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock

@@ -16,6 +16,21 @@ The lock check does not apply in a checkout without the locked folder beside
 it, and ``record`` has nothing to compare in a run that records. The frozen
 check applies to the revision only.
 
+A second ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
+commit 5d7875b, which changes only the project's checks after release 1.0,
+with build/ empty and the locked folder beside the checkout. It exited 0
+after 135 minutes on a machine with 15 cores, and this time the lock check
+applied and passed::
+
+  SIGNOFF PASS cdu: 28 passed
+  SIGNOFF PASS cdu_eco: 29 passed
+
+Every figure equalled those of ``runs/signoff.csv``, which the run left
+unchanged (setup +68.256 ps and +18.077 ps, hold +13.644 ps and +13.636 ps,
+and the revision's frozen figures of 340 cells added, 34 moved, 302 removed,
+1 resized and 3,614 nets rerouted), and every project check passed on both
+layouts.
+
 Items of the reports::
 
   cdu      setup/func/SS        0.068256 ns, scan_in[11] to u_mshr.g_entry[24].u_entry.line_q[19]/SI
