@@ -20,7 +20,7 @@ export THREADS FLOW_HOME
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final gds handoff layout-image signoff ci ci-function check check-func check-shift early equivalence timing FORCE
+.PHONY: synth floorplan place cts route final gds handoff layout-image signoff ci ci-function ci-fix check check-func check-shift early equivalence timing FORCE
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/4_pdn.odb
@@ -30,7 +30,7 @@ route: $(FLOW)/10_detail_route.odb
 final: $(FLOW)/final.def
 gds: $(FLOW)/final.gds
 layout-image: $(FLOW)/layout.png
-ci: ci-function place check early equivalence
+ci: ci-function ci-fix place check early equivalence
 	$(MAKE) --no-print-directory check-floorplan check-selftest mutant-proof mutant-proof-selftest
 
 # content stamps: a stage runs again only when the bytes of its inputs or its settings change
@@ -272,6 +272,10 @@ risk-paths: $(RISK_LAYOUT) $(RISK_SPEF) flow/report_risk_paths.tcl
 # bench, coverage and mutants on the RTL
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# the fixed configurations' bench on the patched RTL, and its saturated backoff run on both RTLs
+ci-fix: fix-bench-selftest
+	signoff run signoff/$(TOP)_fix.toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci_fix
 
 # checks of the globally placed design
 check: check-func check-shift
