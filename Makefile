@@ -238,7 +238,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS_1.0 := $(TOP) $(TOP)_eco
 SIGNOFF_CONFIGS_1.1 := $(TOP)_fix $(TOP)_eco_fix
 SIGNOFF_LAYOUTS_1.0 := $(FLOW)/final.gds eco handoff-base handoff-eco
-SIGNOFF_LAYOUTS_1.1 := $(FLOW)/final.gds eco fix handoff-fix handoff-eco_fix
+SIGNOFF_LAYOUTS_1.1 := $(FLOW)/final.gds eco fix fix-synth handoff-fix handoff-eco_fix
 SIGNOFF_CHECKS_1.0 := checks checks-eco
 SIGNOFF_CHECKS_1.1 := checks-fix checks-eco-fix
 
