@@ -292,6 +292,17 @@ eleven runs, and ``make fix-bench-selftest`` runs ``backoff`` on the 1.0 RTL,
 where the reissue check must report the sixteenth nack, and on the fixed RTL,
 where it must pass.
 
+The exact check has known limits. Busy is read from ``l2_req_valid`` alone,
+so an idle cycle caused by a fill that withdraws another entry's request
+would be reported against an entry waiting behind it, a false failure that
+no run provokes. A design that idles in such a cycle while a due entry waits
+would pass that one cycle. Only reissues after a nack are held exactly, and
+new allocations and store reissues after a shared grant keep the looser
+checks. The check rests on the model's draw, so it holds only while the
+model's LFSR is seeded as the design's, which it is in all eleven runs. Once
+the count has saturated, the messages name the nack by the count, so the
+sixteenth nack appears as nack 15.
+
 What was run
 ============
 
