@@ -35,3 +35,39 @@ cdu_eco,setup_slack_ns,0.018077
 cdu_eco,synth_cells,50830
 cdu_eco,timed_endpoints,39764
 cdu_eco,wire_length_um,607124
+cdu_eco_fix,bench_cycles,4000
+cdu_eco_fix,bench_marks_per_cycle,2
+cdu_eco_fix,bench_outstanding_misses_peak,52
+cdu_eco_fix,bench_snoop_latency_max_cycles,5
+cdu_eco_fix,bench_snoop_lookups_per_cycle,2
+cdu_eco_fix,cell_area_um2,9309.21
+cdu_eco_fix,core_area_um2,18175.5
+cdu_eco_fix,die_area_um2,19020.7
+cdu_eco_fix,excepted_endpoints,240
+cdu_eco_fix,exceptions,10
+cdu_eco_fix,hold_slack_ns,0.013636
+cdu_eco_fix,max_delays_ns,15.071
+cdu_eco_fix,period_ns,1.071
+cdu_eco_fix,power_mw,66.9289
+cdu_eco_fix,setup_slack_ns,0.018806
+cdu_eco_fix,synth_cells,51057
+cdu_eco_fix,timed_endpoints,39764
+cdu_eco_fix,wire_length_um,607213
+cdu_fix,bench_cycles,4000
+cdu_fix,bench_marks_per_cycle,2
+cdu_fix,bench_outstanding_misses_peak,52
+cdu_fix,bench_snoop_latency_max_cycles,5
+cdu_fix,bench_snoop_lookups_per_cycle,2
+cdu_fix,cell_area_um2,9262.34
+cdu_fix,core_area_um2,18175.5
+cdu_fix,die_area_um2,19020.7
+cdu_fix,excepted_endpoints,240
+cdu_fix,exceptions,10
+cdu_fix,hold_slack_ns,0.013644
+cdu_fix,max_delays_ns,15.071
+cdu_fix,period_ns,1.071
+cdu_fix,power_mw,66.8099
+cdu_fix,setup_slack_ns,0.069283
+cdu_fix,synth_cells,51057
+cdu_fix,timed_endpoints,39764
+cdu_fix,wire_length_um,597197
