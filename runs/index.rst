@@ -153,10 +153,28 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 9,309
      - :doc:`release_1_0`
+   * - Release 1.1, base with the backoff fix, commit 2bace9c
+     - whole sign-off
+     - +69.3
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 9,262
+     - :doc:`release_1_1`
+   * - Release 1.1, revision with the backoff fix, commit 2bace9c
+     - whole sign-off
+     - +18.8
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 9,309
+     - :doc:`release_1_1`
 
-The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision and the release are sign-off's; the others are the
+The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision and the releases are sign-off's; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
-buffers; sign-off's cell area leaves out fill, decap and taps.
+buffers; sign-off's cell area leaves out fill, decap and taps. The overflow of release 1.1's rows is that of the fix's incremental global route.
 
 The worst paths of the specification's named risks are recorded apart, for
 the frozen layout in :doc:`risk_paths` and for the rebuilt base in
