@@ -10,9 +10,11 @@ PLACE_DENSITY ?= 0.60
 OUTLINE ?= 337.068 56.430
 
 FLOW := build/flow
+R12 := build/r12
 FUNC_SDC := constraints/cdu_func.sdc
+ECO_FUNC_SDC := constraints/cdu_eco_func.sdc
 SHIFT_SDC := constraints/cdu_shift.sdc
-# the revision's own constraints are read by its ECO stages only
+# the floorplan revision's constraints count only in the stamps of the stages that read them
 SDC_FILES := $(filter-out constraints/cdu_eco_%,$(wildcard constraints/*.sdc))
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
@@ -21,6 +23,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth floorplan place cts route final gds handoff layout-image signoff ci ci-function ci-fix check check-func check-shift early equivalence timing FORCE
+.PHONY: r12 r12-floorplan r12-place r12-cts r12-route r12-layout-image checks-r12
 
 synth: $(FLOW)/synth/$(TOP).v
 floorplan: $(FLOW)/4_pdn.odb
@@ -30,6 +33,12 @@ route: $(FLOW)/10_detail_route.odb
 final: $(FLOW)/final.def
 gds: $(FLOW)/final.gds
 layout-image: $(FLOW)/layout.png
+r12: $(R12)/final.gds $(R12)/final.def
+r12-floorplan: $(R12)/4_pdn.odb
+r12-place: $(R12)/6_detail_place.odb
+r12-cts: $(R12)/8_cts_repair.odb
+r12-route: $(R12)/10_detail_route.odb
+r12-layout-image: $(R12)/layout.png
 ci: ci-function ci-fix place check early equivalence
 	$(MAKE) --no-print-directory check-floorplan check-selftest mutant-proof mutant-proof-selftest
 
@@ -54,47 +63,11 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.stamp
 	$(SYNTHESIZE) $(FLOW)/synth $(TOP) $(FUNC_SDC) "MSHR_ENTRIES=$(MSHR_ENTRIES)" $(SNAPSHOT) > $(FLOW)/synth.log 2>&1
 	cat $(FLOW)/synth/summary.txt
 
-# floorplan, scan swap and power grid
+# settings of the base layout, by stage
 SYNC_ENV = SYNCHRONIZERS=$(FLOW)/synth/synchronizers.txt
-LAYOUT_ENV = SDC=$(FUNC_SDC) $(SYNC_ENV)
-
-$(FLOW)/2_floorplan.stamp: $(FLOW)/synth/$(TOP).v FORCE
-	$(call stamp,$< $(FLOW)/synth/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(SDC_FILES),UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) OUTLINE=$(OUTLINE))
-
-$(FLOW)/2_floorplan.odb: $(FLOW)/2_floorplan.stamp
-	$(LAYOUT_ENV) NETLIST=$(FLOW)/synth/$(TOP).v TOP=$(TOP) UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) OUTLINE="$(OUTLINE)" \
-	    OUT=$@ $(LAYOUT) flow/floorplan.tcl > $(FLOW)/2_floorplan.log 2>&1
-
-$(FLOW)/3_scan.stamp: $(FLOW)/2_floorplan.odb FORCE
-	$(call stamp,$< $(FLOW)/synth/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/scan_swap.tcl,)
-
-$(FLOW)/3_scan.odb: $(FLOW)/3_scan.stamp
-	$(LAYOUT_ENV) IN=$(FLOW)/2_floorplan.odb OUT=$@ $(LAYOUT) flow/scan_swap.tcl > $(FLOW)/3_scan.log 2>&1
-
-$(FLOW)/4_pdn.stamp: $(FLOW)/3_scan.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/pdn.tcl,)
-
-$(FLOW)/4_pdn.odb: $(FLOW)/4_pdn.stamp
-	$(LAYOUT_ENV) IN=$(FLOW)/3_scan.odb OUT=$@ $(LAYOUT) flow/pdn.tcl > $(FLOW)/4_pdn.log 2>&1
-
-# placement
-$(FLOW)/5_global_place.stamp: $(FLOW)/4_pdn.odb FORCE
-	$(call stamp,$< $(FLOW)/synth/synchronizers.txt flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY))
-
-$(FLOW)/5_global_place.odb: $(FLOW)/5_global_place.stamp
-	$(LAYOUT_ENV) PLACE_DENSITY=$(PLACE_DENSITY) IN=$(FLOW)/4_pdn.odb OUT=$@ DEF=$(FLOW)/5_global_place.def CHAINS=$(FLOW)/scan_chains.txt \
-	    $(LAYOUT) flow/global_place.tcl > $(FLOW)/5_global_place.log 2>&1
-
-$(FLOW)/6_detail_place.stamp: $(FLOW)/5_global_place.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/detail_place.tcl $(SDC_FILES),)
-
-$(FLOW)/6_detail_place.odb: $(FLOW)/6_detail_place.stamp
-	$(LAYOUT_ENV) IN=$(FLOW)/5_global_place.odb OUT=$@ DEF=$(FLOW)/6_detail_place.def \
-	    $(LAYOUT) flow/detail_place.tcl > $(FLOW)/6_detail_place.log 2>&1
-
-# clock tree and its timing repair
-# The script builds the trunk and its taps, and the tree builder the subtrees below them.
 CORNERS := slow fast
+
+# The script builds the trunk and its taps, and the tree builder the subtrees below them.
 CTS_SETTINGS = CTS_TAP_PITCH=50 CTS_TRUNK_REACH=70 CTS_TRUNK_LAYERS=M6-M7 \
     CTS_TRUNK_BUFFER=BUFx24_ASAP7_75t_R CTS_GATE_BUFFER=BUFx12f_ASAP7_75t_R CTS_MACRO_BUFFER=BUFx12f_ASAP7_75t_R \
     CTS_BUFFERS="BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R" \
@@ -104,43 +77,30 @@ CTS_SETTINGS = CTS_TAP_PITCH=50 CTS_TRUNK_REACH=70 CTS_TRUNK_LAYERS=M6-M7 \
 # Hold margins cover what the flow's parasitics miss against sign-off's, measured endpoint by endpoint on the frozen layout at the fast corner: placement estimates read up to 13.6 ps more hold slack, the routed extraction up to 8.5 ps.
 REPAIR_SETTINGS = SETUP_MARGIN=10 HOLD_MARGIN=14 ROUTED_HOLD_MARGIN=10 HOLD_BUFFER_PERCENT=30
 ROUTE_SETTINGS = ROUTE_ADJUST_M2=0.4 ROUTE_ADJUST_M3=0.3 ROUTE_ADJUST_M4=0.1 ROUTE_ITERATIONS=100 ROUTE_THREADS=8
-TIMED_ENV = $(LAYOUT_ENV) CORNERS="$(CORNERS)"
 
-$(FLOW)/7_clock_tree.stamp: $(FLOW)/6_detail_place.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/clock_tree.tcl flow/scan_order.tcl tools/layout_hooks.tcl $(SDC_FILES),$(CORNERS) $(CTS_SETTINGS))
+# release 1.2: release 1.1's netlist placed again, with a clock tree script of its own
+# Its timing repair and routing read the floorplan revision's constraints, so that the base already meets the revision's snoop budgets before the revision is applied.
+R12_SYNTH := build/fix/synth
+CLOCK_TREE_SCRIPT_R12 ?= flow/clock_tree_r12.tcl
+UTILIZATION_R12 ?= $(UTILIZATION)
+ASPECT_R12 ?= $(ASPECT)
+OUTLINE_R12 ?= $(OUTLINE)
+PLACE_DENSITY_R12 ?= $(PLACE_DENSITY)
+# The trunk is an H-tree of BUFx24 on a line north of the macro row down to 16 taps. Below each tap, branch buffers feed leaf buffers and clock gates, each at the centre of its own group of flops.
+CTS_SETTINGS_R12 = CTS_TAP_PITCH=21 CTS_TRUNK_REACH=90 CTS_TRUNK_LAYERS=M6-M7 CTS_TRUNK_CLEARANCE=5 \
+    CTS_TRUNK_BUFFER=BUFx24_ASAP7_75t_SL CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_SL CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_SL \
+    CTS_GATE_CELL=ICGx4_ASAP7_75t_SL CTS_TAP_FANOUT=10 CTS_BRANCH_REACH=60 \
+    CTS_GATE_GROUP=12 CTS_GATE_REACH=45 CTS_LEAF_GROUP=16 CTS_LEAF_REACH=28 \
+    CTS_BRANCH_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f BUFx24" CTS_LEAF_SIZES="BUFx4f BUFx6f BUFx12f" CTS_GATE_SIZES="ICGx3 ICGx4 ICGx5" \
+    CTS_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f BUFx24 ICGx3 ICGx4 ICGx5" CTS_BALANCE_TOLERANCE=4 \
+    CTS_FABRIC_BUFFERS="BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R" \
+    CTS_MAX_SLEW=40 CTS_SLEW_AIM=50 CTS_SLEW_LIMIT=60 CTS_MAX_SKEW=30
+REPAIR_SETTINGS_R12 = $(REPAIR_SETTINGS)
+ROUTE_SETTINGS_R12 = $(ROUTE_SETTINGS)
 
-$(FLOW)/7_clock_tree.odb: $(FLOW)/7_clock_tree.stamp
-	$(TIMED_ENV) $(CTS_SETTINGS) IN=$(FLOW)/6_detail_place.odb OUT=$@ $(LAYOUT) flow/clock_tree.tcl > $(FLOW)/7_clock_tree.log 2>&1
-
-$(FLOW)/8_cts_repair.stamp: $(FLOW)/7_clock_tree.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/cts_repair.tcl $(SDC_FILES),$(CORNERS) $(REPAIR_SETTINGS))
-
-$(FLOW)/8_cts_repair.odb: $(FLOW)/8_cts_repair.stamp
-	$(TIMED_ENV) $(REPAIR_SETTINGS) IN=$(FLOW)/7_clock_tree.odb OUT=$@ $(LAYOUT) flow/cts_repair.tcl > $(FLOW)/8_cts_repair.log 2>&1
-
-# routing
-$(FLOW)/9_global_route.stamp: $(FLOW)/8_cts_repair.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/global_route.tcl $(SDC_FILES),$(CORNERS) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS))
-
-$(FLOW)/9_global_route.odb: $(FLOW)/9_global_route.stamp
-	$(TIMED_ENV) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) CONGESTION=$(FLOW)/9_congestion.rpt IN=$(FLOW)/8_cts_repair.odb OUT=$@ \
-	    $(LAYOUT) flow/global_route.tcl > $(FLOW)/9_global_route.log 2>&1
-
-$(FLOW)/10_detail_route.stamp: $(FLOW)/9_global_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/detail_route.tcl tools/layout_hooks.tcl,$(CORNERS) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS))
-
-$(FLOW)/10_detail_route.odb: $(FLOW)/10_detail_route.stamp
-	$(TIMED_ENV) $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) VIOLATIONS=$(FLOW)/10_violations.rpt IN=$(FLOW)/9_global_route.odb OUT=$@ \
-	    $(LAYOUT) flow/detail_route.tcl > $(FLOW)/10_detail_route.log 2>&1
-
-# fill, and the database, DEF and netlist for sign-off
-$(FLOW)/final.stamp: $(FLOW)/10_detail_route.odb FORCE
-	$(call stamp,$< flow/setup.tcl flow/finish.tcl $(SDC_FILES),$(CORNERS))
-
-$(FLOW)/final.def: $(FLOW)/final.stamp
-	$(TIMED_ENV) IN=$(FLOW)/10_detail_route.odb OUT=$(FLOW)/final.odb DEF=$@.new NETLIST=$(FLOW)/final.v SPEF=$(FLOW)/final.spef \
-	    $(LAYOUT) flow/finish.tcl > $(FLOW)/final.log 2>&1
-	mv $@.new $@
+# extra variables for this layout's floorplan and global placement alone
+FLOORPLAN_SETTINGS_R12 ?=
+PLACE_SETTINGS_R12 ?=
 
 # GDS: the routed DEF merged with the cells' layouts
 # The macro's view has no layout, so its cell is left empty as the platform allows.
@@ -149,25 +109,117 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PL
     $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FLOW)/final.gds: $(FLOW)/final.def flow/gds.py
+# environment of a stage: $(1) is its SDC and $(2) the folder of the netlist and its synchronizer list
+stage_env = SDC=$(1) SYNCHRONIZERS=$(2)/synchronizers.txt
+timed_env = $(call stage_env,$(1),$(2)) CORNERS="$(CORNERS)"
+
+# $(1) is the layout's folder, $(2) the folder of its netlist, $(3) its clock tree script, $(4) the SDC of its
+# timing repair and routing, and $(5) the suffix of its settings
+define layout_flow
+# floorplan, scan swap and power grid
+$(1)/2_floorplan.stamp: $(2)/$(TOP).v FORCE
+	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(SDC_FILES),UTILIZATION=$(UTILIZATION$(5)) ASPECT=$(ASPECT$(5)) OUTLINE=$(OUTLINE$(5))$(if $(FLOORPLAN_SETTINGS$(5)), $(FLOORPLAN_SETTINGS$(5))))
+
+$(1)/2_floorplan.odb: $(1)/2_floorplan.stamp
+	$(call stage_env,$(FUNC_SDC),$(2)) NETLIST=$(2)/$(TOP).v TOP=$(TOP) UTILIZATION=$(UTILIZATION$(5)) ASPECT=$(ASPECT$(5)) \
+	    OUTLINE="$(OUTLINE$(5))" $(FLOORPLAN_SETTINGS$(5)) OUT=$$@ $(LAYOUT) flow/floorplan.tcl > $(1)/2_floorplan.log 2>&1
+
+$(1)/3_scan.stamp: $(1)/2_floorplan.odb FORCE
+	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/scan_swap.tcl,)
+
+$(1)/3_scan.odb: $(1)/3_scan.stamp
+	$(call stage_env,$(FUNC_SDC),$(2)) IN=$(1)/2_floorplan.odb OUT=$$@ $(LAYOUT) flow/scan_swap.tcl > $(1)/3_scan.log 2>&1
+
+$(1)/4_pdn.stamp: $(1)/3_scan.odb FORCE
+	$$(call stamp,$$< flow/setup.tcl flow/pdn.tcl,)
+
+$(1)/4_pdn.odb: $(1)/4_pdn.stamp
+	$(call stage_env,$(FUNC_SDC),$(2)) IN=$(1)/3_scan.odb OUT=$$@ $(LAYOUT) flow/pdn.tcl > $(1)/4_pdn.log 2>&1
+
+# placement
+$(1)/5_global_place.stamp: $(1)/4_pdn.odb FORCE
+	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY$(5))$(if $(PLACE_SETTINGS$(5)), $(PLACE_SETTINGS$(5))))
+
+$(1)/5_global_place.odb: $(1)/5_global_place.stamp
+	$(call stage_env,$(FUNC_SDC),$(2)) PLACE_DENSITY=$(PLACE_DENSITY$(5)) $(PLACE_SETTINGS$(5)) IN=$(1)/4_pdn.odb OUT=$$@ \
+	    DEF=$(1)/5_global_place.def CHAINS=$(1)/scan_chains.txt $(LAYOUT) flow/global_place.tcl > $(1)/5_global_place.log 2>&1
+
+$(1)/6_detail_place.stamp: $(1)/5_global_place.odb FORCE
+	$$(call stamp,$$< flow/setup.tcl flow/detail_place.tcl $(SDC_FILES),)
+
+$(1)/6_detail_place.odb: $(1)/6_detail_place.stamp
+	$(call stage_env,$(FUNC_SDC),$(2)) IN=$(1)/5_global_place.odb OUT=$$@ DEF=$(1)/6_detail_place.def \
+	    $(LAYOUT) flow/detail_place.tcl > $(1)/6_detail_place.log 2>&1
+
+# clock tree and its timing repair
+$(1)/7_clock_tree.stamp: $(1)/6_detail_place.odb FORCE
+	$$(call stamp,$$< flow/setup.tcl $(3) flow/scan_order.tcl tools/layout_hooks.tcl $(SDC_FILES),$(CORNERS) $(CTS_SETTINGS$(5)))
+
+$(1)/7_clock_tree.odb: $(1)/7_clock_tree.stamp
+	$(call timed_env,$(FUNC_SDC),$(2)) $(CTS_SETTINGS$(5)) IN=$(1)/6_detail_place.odb OUT=$$@ $(LAYOUT) $(3) > $(1)/7_clock_tree.log 2>&1
+
+$(1)/8_cts_repair.stamp: $(1)/7_clock_tree.odb FORCE
+	$$(call stamp,$$< flow/setup.tcl flow/cts_repair.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(4)),$(CORNERS) $(REPAIR_SETTINGS$(5)))
+
+$(1)/8_cts_repair.odb: $(1)/8_cts_repair.stamp
+	$(call timed_env,$(4),$(2)) $(REPAIR_SETTINGS$(5)) IN=$(1)/7_clock_tree.odb OUT=$$@ $(LAYOUT) flow/cts_repair.tcl > $(1)/8_cts_repair.log 2>&1
+
+# routing
+$(1)/9_global_route.stamp: $(1)/8_cts_repair.odb FORCE
+	$$(call stamp,$$< flow/setup.tcl flow/global_route.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(4)),$(CORNERS) $(REPAIR_SETTINGS$(5)) $(ROUTE_SETTINGS$(5)))
+
+$(1)/9_global_route.odb: $(1)/9_global_route.stamp
+	$(call timed_env,$(4),$(2)) $(REPAIR_SETTINGS$(5)) $(ROUTE_SETTINGS$(5)) CONGESTION=$(1)/9_congestion.rpt IN=$(1)/8_cts_repair.odb OUT=$$@ \
+	    $(LAYOUT) flow/global_route.tcl > $(1)/9_global_route.log 2>&1
+
+$(1)/10_detail_route.stamp: $(1)/9_global_route.odb FORCE
+	$$(call stamp,$$< flow/setup.tcl flow/detail_route.tcl tools/layout_hooks.tcl $(filter-out $(SDC_FILES),$(4)),$(CORNERS) $(REPAIR_SETTINGS$(5)) $(ROUTE_SETTINGS$(5)))
+
+$(1)/10_detail_route.odb: $(1)/10_detail_route.stamp
+	$(call timed_env,$(4),$(2)) $(REPAIR_SETTINGS$(5)) $(ROUTE_SETTINGS$(5)) VIOLATIONS=$(1)/10_violations.rpt IN=$(1)/9_global_route.odb OUT=$$@ \
+	    $(LAYOUT) flow/detail_route.tcl > $(1)/10_detail_route.log 2>&1
+
+# fill, and the database, DEF and netlist for sign-off
+$(1)/final.stamp: $(1)/10_detail_route.odb FORCE
+	$$(call stamp,$$< flow/setup.tcl flow/finish.tcl $(SDC_FILES),$(CORNERS))
+
+$(1)/final.def: $(1)/final.stamp
+	$(call timed_env,$(FUNC_SDC),$(2)) IN=$(1)/10_detail_route.odb OUT=$(1)/final.odb DEF=$$@.new NETLIST=$(1)/final.v SPEF=$(1)/final.spef \
+	    $(LAYOUT) flow/finish.tcl > $(1)/final.log 2>&1
+	mv $$@.new $$@
+
+$(1)/final.gds: $(1)/final.def flow/gds.py
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
-	    -rd empty='fakeregfile_.*' -rd top=$(TOP) -rd routed=$< -rd out=$@.new -r flow/gds.py > $(FLOW)/gds.log 2>&1
-	mv $@.new $@
+	    -rd empty='fakeregfile_.*' -rd top=$(TOP) -rd routed=$$< -rd out=$$@.new -r flow/gds.py > $(1)/gds.log 2>&1
+	mv $$@.new $$@
+
+# picture of the whole strip
+$(1)/layout.png: $(1)/final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(GDS_LEFS)" DEF=$$< IMAGE=$$(abspath $$@) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(1)/layout_image.log 2>&1
+endef
+
+$(eval $(call layout_flow,$(FLOW),$(FLOW)/synth,flow/clock_tree.tcl,$(FUNC_SDC),))
+$(eval $(call layout_flow,$(R12),$(R12_SYNTH),$(CLOCK_TREE_SCRIPT_R12),$(ECO_FUNC_SDC),_R12))
 
 # hand-off views of every revision, each in a folder of its own
 # Each corner's Liberty, SPEF and timing report come from a session of their own, since with several corners loaded a view can take another corner's delays.
 HANDOFF := build/handoff
-HANDOFF_REVISIONS := base eco fix eco_fix
+HANDOFF_REVISIONS := base eco fix eco_fix r12 eco_r12
 HANDOFF_LIBERTY_CORNERS := slow typical fast
 HANDOFF_CORNERS := slow fast
 HANDOFF_LAYOUT_base := $(FLOW)
 HANDOFF_LAYOUT_eco := build/eco
 HANDOFF_LAYOUT_fix := build/fix/base
 HANDOFF_LAYOUT_eco_fix := build/fix/eco
+HANDOFF_LAYOUT_r12 := $(R12)
+HANDOFF_LAYOUT_eco_r12 := build/eco_r12
 HANDOFF_SDC_base := $(FUNC_SDC)
 HANDOFF_SDC_eco := constraints/cdu_eco_func.sdc
 HANDOFF_SDC_fix := $(FUNC_SDC)
 HANDOFF_SDC_eco_fix := constraints/cdu_eco_func.sdc
+HANDOFF_SDC_r12 := $(FUNC_SDC)
+HANDOFF_SDC_eco_r12 := constraints/cdu_eco_func.sdc
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -213,11 +265,6 @@ endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_views,$(revision),$(HANDOFF)/$(revision),$(HANDOFF_LAYOUT_$(revision)),$(HANDOFF_SDC_$(revision)))))
 
-# picture of the whole strip
-$(FLOW)/layout.png: $(FLOW)/final.def flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(GDS_LEFS)" DEF=$< IMAGE=$(abspath $@) \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(FLOW)/layout_image.log 2>&1
-
 # sign-off, then the project's own checks on the final layout
 # A whole run takes over 20 minutes and up to 30 GB, so only one may run at a time.
 CHECK_FINAL_DEF := $(FLOW)/final.def
@@ -225,22 +272,34 @@ CHECK_FINAL_NETLIST := $(FLOW)/final.v
 CHECK_SPEF_slow := $(HANDOFF)/base/$(TOP)_slow.spef
 CHECK_SPEF_typical := $(HANDOFF)/base/work/$(TOP)_typical.spef
 CHECK_SPEF_fast := $(HANDOFF)/base/$(TOP)_fast.spef
+handoff_spefs = CHECK_SPEF_slow=$(HANDOFF)/$(1)/$(TOP)_slow.spef CHECK_SPEF_typical=$(HANDOFF)/$(1)/work/$(TOP)_typical.spef \
+    CHECK_SPEF_fast=$(HANDOFF)/$(1)/$(TOP)_fast.spef
 -include scripts/checks.mk
 -include murphi/murphi.mk
 include tb/proofs.mk
 include eco/eco.mk
 include eco/fix/fix.mk
 
-# Release 1.1 signs off the two fixed revisions, and RELEASE=1.0 the base and the floorplan revision as they were released.
+# project checks on release 1.2's base, with its own scan chains and parasitics
+checks-r12:
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk CHECKS=$(R12)/checks CHECK_FINAL_DEF=$(R12)/final.def \
+	    CHECK_FINAL_NETLIST=$(R12)/final.v CHECK_SCAN_CHAINS=$(R12)/scan_chains.txt $(call handoff_spefs,r12) \
+	    check-slvt check-clock-slew check-scan-shift check-xprop
+
+# Release 1.2 signs off the base laid out again from the fixed netlist and its floorplan revision, RELEASE=1.1 the two
+# fixed revisions and RELEASE=1.0 the base and the floorplan revision as they were released.
 # Every layout is built first, then the configurations are signed off one after the other. SIGNOFF_FLAGS=--record records the figures.
-RELEASE ?= 1.1
+RELEASE ?= 1.2
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS_1.0 := $(TOP) $(TOP)_eco
 SIGNOFF_CONFIGS_1.1 := $(TOP)_fix $(TOP)_eco_fix
+SIGNOFF_CONFIGS_1.2 := $(TOP)_r12 $(TOP)_eco_r12
 SIGNOFF_LAYOUTS_1.0 := $(FLOW)/final.gds eco handoff-base handoff-eco
 SIGNOFF_LAYOUTS_1.1 := $(FLOW)/final.gds eco fix fix-synth handoff-fix handoff-eco_fix
+SIGNOFF_LAYOUTS_1.2 := $(R12)/final.gds eco-r12 fix-synth handoff-r12 handoff-eco_r12
 SIGNOFF_CHECKS_1.0 := checks checks-eco
 SIGNOFF_CHECKS_1.1 := checks-fix checks-eco-fix
+SIGNOFF_CHECKS_1.2 := checks-r12 checks-eco-r12
 
 signoff: $(SIGNOFF_LAYOUTS_$(RELEASE))
 	@test -n "$(SIGNOFF_CONFIGS_$(RELEASE))" || { echo "no release $(RELEASE)"; exit 1; }
