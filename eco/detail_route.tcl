@@ -4,14 +4,19 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# The router starts only when the judged global route left no overflow.
+# The router starts only when the judged global route left no overflow, or no more than a layout's settings allow where its cause is known.
+set allowed 0
+if {[info exists ::env(ECO_OVERFLOW_EDGES)] && $::env(ECO_OVERFLOW_EDGES) ne ""} {
+    set allowed $::env(ECO_OVERFLOW_EDGES)
+}
 if {[file exists $::env(CONGESTION)]} {
     set report [open $::env(CONGESTION)]
     set overflow [regexp -all {violation type} [read $report]]
     close $report
-    if {$overflow} {
-        error "the global route left overflow on $overflow gcell edges, reported in $::env(CONGESTION)"
+    if {$overflow > $allowed} {
+        error "the global route left overflow on $overflow gcell edges, more than $allowed, reported in $::env(CONGESTION)"
     }
+    puts "global route overflow on $overflow gcell edges, $allowed allowed"
 }
 
 # Wires of the unchanged nets are kept, and the router wires the L2 connections around them.

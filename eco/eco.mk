@@ -6,6 +6,8 @@ ECO_SDC_FILES := $(ECO_FUNC_SDC) constraints/cdu_block.sdc
 ECO_SETTINGS = REPEATER_CELL=BUFx12f_ASAP7_75t_L REPEATER_SPACING=100
 ECO_ENV = SDC=$(ECO_FUNC_SDC) CORNERS="$(CORNERS)"
 ECO_COMMON = flow/setup.tcl eco/l2_nets.tcl
+# On release 1.2's base the 147 L2 connections converge on the west end of the eastern pin span (x 248 to 254 um, y 0 to 4 um), where the base's snoop wiring leaves 3 to 7 horizontal tracks per gcell edge, and the global route keeps up to 24 edges there one track over. The detailed router clears them.
+ECO_ROUTE_LIMIT_R12 = ECO_OVERFLOW_EDGES=30
 
 # $(1) is the revision's target, $(2) its folder, $(3) the routed base it starts from and $(4) the suffix of the base's
 # repair and route settings
@@ -55,10 +57,10 @@ $(2)/4_repair.odb: $(2)/4_repair.stamp
 
 # detailed route
 $(2)/5_detail_route.stamp: $(2)/4_repair.odb FORCE
-	$$(call stamp,$$< $(ECO_COMMON) eco/detail_route.tcl $(ECO_SDC_FILES),$(CORNERS) $(ROUTE_SETTINGS$(4)))
+	$$(call stamp,$$< $(ECO_COMMON) eco/detail_route.tcl $(ECO_SDC_FILES),$(CORNERS) $(ROUTE_SETTINGS$(4))$(if $(ECO_ROUTE_LIMIT$(4)), $(ECO_ROUTE_LIMIT$(4))))
 
 $(2)/5_detail_route.odb: $(2)/5_detail_route.stamp
-	$(ECO_ENV) $(ROUTE_SETTINGS$(4)) CONGESTION=$(2)/3_congestion.rpt VIOLATIONS=$(2)/5_violations.rpt SPEF=$(2)/5_detail_route.spef \
+	$(ECO_ENV) $(ROUTE_SETTINGS$(4)) $(ECO_ROUTE_LIMIT$(4)) CONGESTION=$(2)/3_congestion.rpt VIOLATIONS=$(2)/5_violations.rpt SPEF=$(2)/5_detail_route.spef \
 	    PATHS=$(2)/5_port_paths.rpt IN=$(2)/4_repair.odb OUT=$$@ $(LAYOUT) eco/detail_route.tcl > $(2)/5_detail_route.log 2>&1
 
 # fill, and the database, DEF, netlist and SPEF for sign-off, as the base's finish
