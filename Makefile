@@ -40,7 +40,7 @@ r12-cts: $(R12)/8_cts_repair.odb
 r12-route: $(R12)/10_detail_route.odb
 r12-layout-image: $(R12)/layout.png
 ci: ci-function ci-fix place check early equivalence
-	$(MAKE) --no-print-directory check-floorplan check-selftest mutant-proof mutant-proof-selftest
+	$(MAKE) --no-print-directory check-floorplan check-selftest check-clock-selftest mutant-proof mutant-proof-selftest
 
 # content stamps: a stage runs again only when the bytes of its inputs or its settings change
 define stamp
@@ -86,16 +86,20 @@ UTILIZATION_R12 ?= $(UTILIZATION)
 ASPECT_R12 ?= $(ASPECT)
 OUTLINE_R12 ?= $(OUTLINE)
 PLACE_DENSITY_R12 ?= $(PLACE_DENSITY)
-# The trunk is an H-tree of BUFx24 on a line north of the macro row down to 16 taps. Below each tap, branch buffers feed leaf buffers and clock gates, each at the centre of its own group of flops.
-CTS_SETTINGS_R12 = CTS_TAP_PITCH=21 CTS_TRUNK_REACH=90 CTS_TRUNK_LAYERS=M6-M7 CTS_TRUNK_CLEARANCE=5 \
-    CTS_TRUNK_BUFFER=BUFx24_ASAP7_75t_SL CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_SL CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_SL \
-    CTS_GATE_CELL=ICGx4_ASAP7_75t_SL CTS_TAP_FANOUT=10 CTS_BRANCH_REACH=60 \
-    CTS_GATE_GROUP=12 CTS_GATE_REACH=45 CTS_LEAF_GROUP=16 CTS_LEAF_REACH=28 \
-    CTS_BRANCH_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f BUFx24" CTS_LEAF_SIZES="BUFx4f BUFx6f BUFx12f" CTS_GATE_SIZES="ICGx3 ICGx4 ICGx5" \
-    CTS_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f BUFx24 ICGx3 ICGx4 ICGx5" CTS_BALANCE_TOLERANCE=4 \
+# The trunk is an H-tree of BUFx24 on a line north of the macro row down to 16 taps. Below each tap, branch buffers feed leaf buffers and clock gates, each at the centre of its own group of flops, and port registers have leaves of their own. The L2 bus is left out of them, because in the floorplan revision its 215 to 271 um of wire make its inputs setup-critical.
+CTS_SETTINGS_R12 = CTS_TAP_PITCH=21 CTS_TRUNK_REACH=90 CTS_TRUNK_LAYERS=M6-M7 CTS_TRUNK_CLEARANCE=5 CTS_ESTIMATE_LAYER=M3 \
+    CTS_TRUNK_BUFFER=BUFx24_ASAP7_75t_SL CTS_TAP_BUFFER=BUFx24_ASAP7_75t_SL CTS_TAP_FANOUT=10 \
+    CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_SL CTS_BRANCH_REACH=60 \
+    CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_SL CTS_LEAF_GROUP=16 CTS_LEAF_REACH=28 \
+    CTS_GATE_CELL=ICGx4_ASAP7_75t_SL CTS_WRITE_GATE_CELL=ICGx8DC_ASAP7_75t_SL CTS_GATE_GROUP=16 CTS_GATE_REACH=60 \
+    CTS_PORT_BUFFER=BUFx12f_ASAP7_75t_SL CTS_PORT_GROUP=8 CTS_PORT_OFFSET=20 CTS_PORT_EXCLUDE="l2_* rst_* scan_*" \
+    CTS_BRANCH_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f" CTS_LEAF_SIZES="BUFx4f BUFx6f BUFx12f" \
+    CTS_GATE_SIZES="ICGx3 ICGx4 ICGx5" CTS_PORT_SIZES="BUFx4f BUFx6f BUFx12f" CTS_BALANCE_TOLERANCE=4 \
+    CTS_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f BUFx24 ICGx3 ICGx4 ICGx5 ICGx8DC" \
     CTS_FABRIC_BUFFERS="BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R" \
     CTS_MAX_SLEW=40 CTS_SLEW_AIM=50 CTS_SLEW_LIMIT=60 CTS_MAX_SKEW=30
-REPAIR_SETTINGS_R12 = $(REPAIR_SETTINGS)
+# On this layout the flow's extraction reads at most 4.9 ps more hold slack than sign-off at the fast corner (scripts/hold_correlation.tcl), so the routed repair keeps 5 ps. The placement estimate reads up to 28.6 ps more, mostly at bank 1's macro address inputs, which the later stages repair.
+REPAIR_SETTINGS_R12 = SETUP_MARGIN=10 HOLD_MARGIN=14 ROUTED_HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=30
 ROUTE_SETTINGS_R12 = $(ROUTE_SETTINGS)
 
 # extra variables for this layout's floorplan and global placement alone
@@ -275,16 +279,30 @@ CHECK_SPEF_fast := $(HANDOFF)/base/$(TOP)_fast.spef
 handoff_spefs = CHECK_SPEF_slow=$(HANDOFF)/$(1)/$(TOP)_slow.spef CHECK_SPEF_typical=$(HANDOFF)/$(1)/work/$(TOP)_typical.spef \
     CHECK_SPEF_fast=$(HANDOFF)/$(1)/$(TOP)_fast.spef
 -include scripts/checks.mk
+-include scripts/clock_checks.mk
+-include scripts/correlation.mk
 -include murphi/murphi.mk
 include tb/proofs.mk
 include eco/eco.mk
 include eco/fix/fix.mk
 
 # project checks on release 1.2's base, with its own scan chains and parasitics
+# Release 1.2's targets for its tree, hold cells and power, each measured by the project's own scripts. A target that is listed by its key in signoff/pending is measured and reported but not held, and the run says so.
+R12_LIMITS = MEAN_ARRIVAL_PS:450:clock_mean_arrival SPREAD_PS:50:clock_arrival_spread GATE_TO_REGISTER_PS:150:clock_gate_to_register \
+    TREE_BUFFERS:1500:clock_tree_buffers HOLD_CELLS:1600:hold_cells PORT_FED_HOLD_CELLS:700:port_fed_hold_cells \
+    TREE_POWER_MW:4.358:clock_tree_power POWER_MW:66.81:total_power
+r12_limit = $(if $(shell grep -qs '^$(word 3,$(subst :, ,$(1)))[[:space:]]' signoff/pending && echo pending),,CHECK_MAX_$(word 1,$(subst :, ,$(1)))=$(word 2,$(subst :, ,$(1))))
+r12_pending = $(foreach limit,$(R12_LIMITS),$(if $(call r12_limit,$(limit)),,$(word 3,$(subst :, ,$(limit)))))
+
 checks-r12:
+	@test -z "$(strip $(call r12_pending))" || echo "limits not held, listed in signoff/pending: $(strip $(call r12_pending))"
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk CHECKS=$(R12)/checks CHECK_FINAL_DEF=$(R12)/final.def \
 	    CHECK_FINAL_NETLIST=$(R12)/final.v CHECK_SCAN_CHAINS=$(R12)/scan_chains.txt $(call handoff_spefs,r12) \
 	    check-slvt check-clock-slew check-scan-shift check-xprop
+	$(MAKE) --no-print-directory -k -f scripts/clock_checks.mk CHECKS=$(R12)/checks CHECK_FINAL_DEF=$(R12)/final.def \
+	    $(call handoff_spefs,r12) CHECK_POWER_INSTANCES=build/signoff/$(TOP)_r12/power/instances.tsv \
+	    $(foreach limit,$(R12_LIMITS),$(call r12_limit,$(limit))) clock-checks
+	$(MAKE) --no-print-directory -f scripts/correlation.mk LAYOUT_FOLDER=$(R12) SIGNOFF_FOLDER=build/signoff/$(TOP)_r12 hold-correlation
 
 # Release 1.2 signs off the base laid out again from the fixed netlist and its floorplan revision, RELEASE=1.1 the two
 # fixed revisions and RELEASE=1.0 the base and the floorplan revision as they were released.

@@ -295,22 +295,199 @@ Clocking
 ========
 
 Both clocks enter at the west edge. ``clk_fabric`` serves only the west
-region. ``clk_mesh`` runs along the centre line of the strip on a trunk that
-feeds balanced taps about 50 um apart, and each tap drives the leaves of its
-region. The macros' read clock pins hang on the register tree. Registers at
-ports are held within 30 ps of the mean arrival.
+region, and its small tree is left to the tree builder. ``clk_mesh`` clocks
+9,322 flops, 12 macro read ports and, through clock gates, 12 macro write
+ports. Clock gates (``cdu_clock_gate``) sit on each macro's write clock, on
+each set's row of read and write bits and on each MSHR entry, which is 76
+gates in the banks and three per entry in the MSHR (control, line address and
+wake time), 156 at 52 entries. 5,124 of the flops are gated.
 
-Clock gates (``cdu_clock_gate``) sit on each macro's write clock, on each
-set's row of read and write bits and on each MSHR entry, which is 76 gates
-in the banks and three per entry in the MSHR (control, line address and
-wake time), 156 at 52 entries. An ICGx1_ASAP7_75t_R meets the
-60 ps clock slew limit only below about 6 fF (ten flops). A macro write clock
-pin alone is 25 fF, a row of 24 bit flops about 14 fF and an MSHR entry about
-48 fF. Each gated net is therefore given to the clock tree builder as a net
-of its own, so it gets a buffered subtree, and each macro clock pin gets its
-own leaf buffer. The delay of the gate and that buffer is counted in the
-macro write port's hold budget. The tree is built to meet the slew limit at
-the slow corner.
+Release 1.2 builds the layout again on the tree below. Releases 1.0 and 1.1
+keep theirs (`Tree of releases 1.0 and 1.1`_).
+
+Tree
+----
+
+The tree has nine cell stages from the pin to a flop. The trunk and taps are
+placed by script at fixed sites before the other cells are legalized around
+them, and everything below a tap is placed at the centre of what it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Stage
+     - Cells
+     - Placement and load
+   * - Root
+     - 1 BUFx24_ASAP7_75t_SL
+     - At the core's west edge, on the trunk line 5 um north of the macro
+       row (the macros stand from 19.7 um to 36.5 um), so that no trunk
+       buffer falls inside a bank.
+   * - Trunk
+     - 2 BUFx24_ASAP7_75t_SL
+     - Repeaters along the trunk line, 83 um apart, to the middle of the
+       strip.
+   * - H-tree
+     - 2, 4 and 8 BUFx24_ASAP7_75t_SL
+     - Three levels of equal wires on the trunk line (84, 42 and 21 um to
+       each side).
+   * - Taps
+     - 16 BUFx24_ASAP7_75t_SL
+     - 10.5 um from their parents, 21 um apart. A tap serves the flops of
+       its 21 um stretch of the strip.
+   * - Branches
+     - about 160, BUFx4f to BUFx24 SLVT
+     - The leaf buffers and gates of a stretch are split into ten groups at
+       the median across their longer side, and each group gets a branch
+       buffer at its centre. Every tap thus drives ten branches.
+   * - Leaves and gates
+     - about 350 leaf buffers (BUFx4f to BUFx24 SLVT) and 416 gates (ICGx3
+       to ICGx5 SLVT, ICGx8DC where the slew needs it)
+     - Free-running flops in groups of at most 16 within 28 um, each with a
+       leaf buffer at its centre, and port registers in groups of at most 8.
+       The flops of each gate in groups of at most 16 within 60 um, each with
+       a gate of its own at its centre.
+   * - Flops
+     - 9,322 flops and 24 macro clock pins
+     - A macro read clock gets a leaf buffer beside its pin. A write gate
+       (ICGx8DC, since the pin alone is 25 fF) stands beside its macro's
+       write clock pin.
+
+Trunk, H-tree and taps run on M6 and M7 (11.9 and 12.5 ohm/um, 0.18 and
+0.15 fF/um), and a repeater drives at most 90 um of wire. An 84 um wire is
+then about 1.0 kohm and 15 fF, which a BUFx24 drives with a slew below 45 ps
+at SS. Nets below the taps take the signal layers.
+
+Gates stand low in the tree, at the same depth as the leaf buffers, so that a
+gate's clock pin is one stage ahead of its flops. A gate with more than 16
+flops is cloned in the layout. An MSHR entry's line gate clocks 40 flops
+spread over about 95 um by 39 um and becomes three gates of about 13 flops,
+and a directory row's gate (24 flops) becomes two. The control and wake gates
+keep one gate each, so the 232 gates of the netlist become 416. Each clone
+has the gate's clock, enable and test inputs, so the netlist stays
+equivalent to the RTL. Every gate's clock pin adds 2.2 fF to the
+free-running part of the tree, which is why gates are not cloned further.
+
+Gated and free-running flops are balanced by the tree's structure. Every
+path has the same stages, and each branch buffer, leaf buffer and gate is then
+sized one step at a time towards the mean arrival of all flops, up when its
+flops are late and down when they are early. No delay cell is added. The
+balance estimates every clock wire as M3, since below the taps the clock nets
+take the signal layers.
+
+Port registers
+--------------
+
+The port budgets count from the mean clock arrival, and every input has a
+minimum delay of 0 against it. A free-running flop whose data comes straight
+from an input port, through buffers or inverters only, therefore gets leaf
+buffers of its own, in groups of at most eight, which the balance sizes
+towards an arrival 20 ps ahead of the mean at SS. That is within the port
+skew limit of 5% of the period (53.6 ps). Hanging these flops on the branch
+buffers instead puts them a whole leaf stage (about 35 ps) ahead, which
+halves their hold cells but widens the arrival spread past 50 ps. Registers
+of input ports that are gated (the core request's line address) stay on
+their gates. The L2 bus is left out, because in the floorplan revision its
+inputs cross 215 to 271 um of wire and are setup-critical, and an early clock
+there costs the revision's setup what it saves the base's hold.
+
+Hold of such a register needs, with the launch taken from the mean arrival L
+at the 5% early derate and the capture at the 5% late derate::
+
+   0.95 d >= 0.10 L + 1.05 o + t_hold + 8 ps
+
+with d the delay from the pin to the flop (its input buffer and wire) and o
+the register's offset. SDFHx1's hold time t_hold is about -5 ps at both
+corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - L
+     - o
+     - Right-hand side
+   * - Release 1.1, SS
+     - 700 ps
+     - 0
+     - 73 ps
+   * - Release 1.1, FF
+     - 390 ps
+     - 0
+     - 42 ps
+   * - Release 1.2, SS
+     - 350 ps
+     - -20 ps
+     - 17 ps
+   * - Release 1.2, FF
+     - 210 ps
+     - -12 ps
+     - 11 ps
+
+A port register stands beside its pin, so d is little more than the
+port's own buffer, 5 to 15 ps at FF. Release 1.2 therefore still needs about
+one delay cell at a port register, where release 1.1 needed up to five. A hold cell on a shared segment ahead of two registers serves both only
+where neither revision has a setup-critical path through that segment. The
+base is repaired against the revision's snoop budgets as well (`Repair`_), so
+the hold repair sees the revision's setup margin there.
+
+Expected arrival
+----------------
+
+The expected arrival at SS after each stage comes from the cells' Liberty
+delays at their planned loads and the Elmore delay of their wires, and the
+clock tree stage prints the same figures from its own estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input of
+     - Expected at SS
+   * - Root
+     - 10 ps
+   * - First trunk repeater
+     - 52 ps
+   * - Second trunk repeater (middle)
+     - 93 ps
+   * - H-tree, first level
+     - 137 ps
+   * - H-tree, second level
+     - 172 ps
+   * - H-tree, third level
+     - 205 ps
+   * - Taps
+     - 238 ps
+   * - Branches
+     - 281 ps
+   * - Leaf buffers and gates
+     - 316 ps
+   * - Flops (mean)
+     - 350 ps
+
+Repair
+------
+
+The base is placed, repaired and routed against the revision's snoop budgets
+(55% outside) as well as its own, since the revision repairs only the L2
+connections. A snoop path that keeps 167 ps of slack at SS on the base keeps
+60 ps in the revision.
+
+Tree of releases 1.0 and 1.1
+----------------------------
+
+Releases 1.0 and 1.1 run ``clk_mesh`` along the centre line of the strip on a
+trunk that feeds balanced taps about 50 um apart, and each tap drives the
+leaves of its region. The macros' read clock pins hang on the register tree.
+Registers at ports are held within 30 ps of the mean arrival.
+
+An ICGx1_ASAP7_75t_R meets the 60 ps clock slew limit only below about 6 fF
+(ten flops). A macro write clock pin alone is 25 fF, a row of 24 bit flops
+about 14 fF and an MSHR entry about 48 fF. Each gated net is therefore given
+to the clock tree builder as a net of its own, so it gets a buffered subtree,
+and each macro clock pin gets its own leaf buffer. The delay of the gate and
+that buffer is counted in the macro write port's hold budget. The tree is
+built to meet the slew limit at the slow corner.
 
 Scan
 ====

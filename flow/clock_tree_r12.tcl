@@ -3,8 +3,8 @@ read_db $::env(IN)
 read_constraints
 set_dont_use $dont_use_cells
 
-# The kit's estimate for clock wires is far above the upper layers that carry the trunk.
-set_wire_rc -clock -layer M5
+# The kit's estimate for clock wires is far above the layers that carry them. Below the taps they take the signal layers, which the balance must see.
+set_wire_rc -clock -layer $::env(CTS_ESTIMATE_LAYER)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -144,7 +144,7 @@ foreach inst [$block getInsts] {
 }
 
 # clock gates, cloned by flop group
-# Each gate's flops are split into groups of at most CTS_GATE_GROUP, and each group gets a gate of its own at its centre, with the same clock, enable and test inputs. A macro write clock keeps its one gate, placed beside the macro's clock pin.
+# Each gate's flops are split into groups of at most CTS_GATE_GROUP, and each group gets a gate of its own at its centre, with the same clock, enable and test inputs. A macro write clock keeps its one gate, placed beside the macro's clock pin, and a large one, since the pin alone is 25 fF.
 set gate_master [$db findMaster $::env(CTS_GATE_CELL)]
 set gates {}
 set clones 0
@@ -164,6 +164,7 @@ foreach gate [get_cells -hierarchical -filter "is_clock_gate==1"] {
     }
     $inst swapMaster $gate_master
     if {[llength $macro_pins]} {
+        $inst swapMaster [$db findMaster $::env(CTS_WRITE_GATE_CELL)]
         place_at $inst {*}[iterm_location [lindex $macro_pins 0]]
         lappend gates $inst
         continue
@@ -196,11 +197,17 @@ foreach gate [get_cells -hierarchical -filter "is_clock_gate==1"] {
 puts "clock gates: [llength $gates] after cloning, $clones clones, [llength $macro_clocks] macro read clocks"
 
 # port registers
-# A free-running flop whose data comes straight from an input port, through buffers or inverters alone, is clocked from the branch above the leaves, a leaf stage early, so that it needs less hold delay behind the port's zero minimum delay.
+# A free-running flop whose data comes straight from an input port outside CTS_PORT_EXCLUDE, through buffers or inverters alone, gets leaf buffers of its own, which the balance below holds CTS_PORT_OFFSET ps ahead of the mean, so that it needs less hold delay behind the port's zero minimum delay.
 set port_registers {}
 foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || [$port getSigType] eq "CLOCK"} continue
-    if {[string match scan_* [$port getName]] || [string match rst_* [$port getName]]} continue
+    set excluded 0
+    foreach pattern $::env(CTS_PORT_EXCLUDE) {
+        if {[string match $pattern [$port getName]]} {
+            set excluded 1
+        }
+    }
+    if {$excluded} continue
     set nets [list [$port getNet]]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -230,7 +237,7 @@ set gate_names [lmap inst $gates { $inst getName }]
 foreach iterm [$root_net getITerms] {
     if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $gate_names} continue
     if {[dict exists $port_registers [[$iterm getInst] getName]]} {
-        lappend early $iterm
+        lappend early [list {*}[iterm_location $iterm] $iterm]
         continue
     }
     lappend free [list {*}[iterm_location $iterm] $iterm]
@@ -238,12 +245,17 @@ foreach iterm [$root_net getITerms] {
 set leaf_master $::env(CTS_LEAF_BUFFER)
 set leaves {}
 set index 0
-foreach group [bisect $free $::env(CTS_LEAF_GROUP) $::env(CTS_LEAF_REACH)] {
+set port_leaves {}
+foreach group [concat [bisect $free $::env(CTS_LEAF_GROUP) $::env(CTS_LEAF_REACH)] [bisect $early $::env(CTS_PORT_GROUP) $::env(CTS_LEAF_REACH)]] {
     set net [add_clock_buffer clock_leaf_$index $leaf_master {*}[centre_of $group] $root_net]
     foreach item $group {
         set iterm [lindex $item 2]
         $iterm disconnect
         $iterm connect $net
+    }
+    if {[dict exists $port_registers [[[lindex $group 0 2] getInst] getName]]} {
+        dict set port_leaves clock_leaf_$index 1
+        [$block findInst clock_leaf_$index] swapMaster [$db findMaster $::env(CTS_PORT_BUFFER)]
     }
     lappend leaves [$block findInst clock_leaf_$index]
     incr index
@@ -254,7 +266,7 @@ foreach iterm $macro_clocks {
     $iterm connect $net
     lappend leaves [$block findInst $name]
 }
-puts "leaf buffers: [llength $leaves], [llength $free] free-running flops, [llength $early] more on branches"
+puts "leaf buffers: [llength $leaves], for [llength $free] free-running flops and [llength $early] port registers"
 
 
 # trunk
@@ -293,7 +305,7 @@ for {set level 1} {$level <= $levels} {incr level} {
             lappend trunk_nets $parent
         }
         set name [expr {$level == $levels ? "clock_tap_$index" : "clock_branch_${level}_$index"}]
-        lappend next [add_clock_buffer $name $trunk_buffer $x $trunk_y $parent]
+        lappend next [add_clock_buffer $name [expr {$level == $levels ? $::env(CTS_TAP_BUFFER) : $trunk_buffer}] $x $trunk_y $parent]
     }
     lappend trunk_nets {*}$next
     set level_nets $next
@@ -304,7 +316,7 @@ puts [format "clock trunk: %d repeaters, %d levels, %d taps %.1f um apart" $repe
 # branches
 # The leaf buffers and gates of each tap's stretch are split into CTS_TAP_FANOUT groups, so that every tap drives alike, and each group gets a branch buffer at its centre.
 set stretch {}
-foreach iterm [concat [lmap inst [concat $leaves $gates] { clock_iterm $inst }] $early] {
+foreach iterm [lmap inst [concat $leaves $gates] { clock_iterm $inst }] {
     lassign [iterm_location $iterm] x y
     set tap [expr {min($taps - 1, max(0, int(($x - $core_x) / $tap_pitch)))}]
     dict lappend stretch $tap [list $x $y $iterm]
@@ -325,7 +337,7 @@ foreach tap [lsort -integer [dict keys $stretch]] {
         lappend branches [$block findInst clock_branch_$index]
         incr index
     }
-    puts "[[lindex $tap_nets $tap] getName]: [llength $groups] branches, [llength [dict get $stretch $tap]] leaf buffers and gates"
+    puts "[[lindex $tap_nets $tap] getName]: [llength $groups] branches, [llength $drivers] leaf buffers and gates"
 }
 
 set tree_insts [concat [lmap net $trunk_nets { driver_of $net }] $branches $leaves $gates]
@@ -343,7 +355,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # balance
-# Each branch and leaf driver is sized one step at a time towards the mean arrival of all registers: a late one up, an early one down. The tree's depth stays the same everywhere, and no delay cell is added.
+# Each branch and leaf driver is sized one step at a time towards the mean arrival of the registers off the ports, and a port registers' leaf towards CTS_PORT_OFFSET ahead of it: a late one up, an early one down. The tree's depth stays the same everywhere, and no delay cell is added.
 proc register_pins {} {
     set pins {}
     foreach pin [all_registers -clock_pins -rise_clock clk_mesh] {
@@ -378,20 +390,24 @@ for {set round 0} {$round < 6} {incr round} {
         lassign $entry pin iterm
         set arrival [get_property $pin arrival_max_rise]
         set leaf [driver_of [$iterm getNet]]
-        if {[string match clock_branch_* [$leaf getName]]} continue
-        set branch [driver_of [[clock_iterm $leaf] getNet]]
         dict lappend below $leaf $arrival
-        dict lappend below $branch $arrival
+        if {[dict exists $port_leaves [$leaf getName]]} continue
+        dict lappend below [driver_of [[clock_iterm $leaf] getNet]] $arrival
         lappend all $arrival
     }
     set target [mean $all]
     set resized 0
     dict for {inst arrivals} $below {
         set gap [expr {[mean $arrivals] - $target}]
+        if {[dict exists $port_leaves [$inst getName]]} {
+            set gap [expr {$gap + $::env(CTS_PORT_OFFSET)}]
+        }
         if {abs($gap) <= $tolerance} continue
         set step [expr {$gap > 0 ? 1 : -1}]
         set master [[$inst getMaster] getName]
-        if {[string match clock_branch_* [$inst getName]]} {
+        if {[dict exists $port_leaves [$inst getName]]} {
+            incr resized [resize $inst $::env(CTS_PORT_SIZES) $step]
+        } elseif {[string match clock_branch_* [$inst getName]]} {
             incr resized [resize $inst $branch_sizes $step]
         } elseif {[string match ICG* $master]} {
             incr resized [resize $inst $gate_sizes $step]
@@ -431,6 +447,7 @@ for {set round 0} {$round < 6} {incr round} {
     set resized 0
     foreach name [dict keys $drivers] {
         set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "FIRM"} continue
         if {![regexp {^((?:BUF|ICG)x[0-9]+[a-zA-Z0-9]*?)(_ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size suffix]} continue
         set index [lsearch -exact $sizes $size]
         if {$index < 0 || $index == [llength $sizes] - 1} continue
