@@ -217,6 +217,8 @@ HANDOFF_LAYOUT_eco := build/eco
 HANDOFF_LAYOUT_fix := build/fix/base
 HANDOFF_LAYOUT_eco_fix := build/fix/eco
 HANDOFF_LAYOUT_r12 := $(R12)
+HANDOFF_SYNTH_r12 := $(R12_SYNTH)
+HANDOFF_SYNTH_eco_r12 := $(R12_SYNTH)
 HANDOFF_LAYOUT_eco_r12 := build/eco_r12
 HANDOFF_SDC_base := $(FUNC_SDC)
 HANDOFF_SDC_eco := constraints/cdu_eco_func.sdc
@@ -248,22 +250,22 @@ $(2)/work/constraints/$(notdir $(4)): $(4) $(SDC_FILES)
 	for sdc in $(sort $(4) $(SDC_FILES)); do grep -v '^set_driving_cell' $$$$sdc > $$(@D)/$$$$(basename $$$$sdc); done
 
 $(2)/$(TOP)_%.lib: $(2)/$(TOP).odb $(2)/work/constraints/$(notdir $(4)) flow/handoff_views.tcl
-	$(SYNC_ENV) CORNERS=$$* SDC=$(2)/work/constraints/$(notdir $(4)) IN=$(2)/$(TOP).odb SPEF=$(2)/work/$(TOP)_$$*.spef \
+	SYNCHRONIZERS=$(or $(HANDOFF_SYNTH_$(1)),$(FLOW)/synth)/synchronizers.txt CORNERS=$$* SDC=$(2)/work/constraints/$(notdir $(4)) IN=$(2)/$(TOP).odb SPEF=$(2)/work/$(TOP)_$$*.spef \
 	    LIBRARY=$(TOP)_$$* TOP=$(TOP) LIBERTY=$$@ $(LAYOUT) flow/handoff_views.tcl > $(2)/work/$$*_views.log 2>&1
 
 $(2)/$(TOP)_%.spef: $(2)/$(TOP)_%.lib
 	cp $(2)/work/$(TOP)_$$*.spef $$@
 
 $(2)/$(TOP)_%.rpt: $(2)/$(TOP)_%.spef $(4) $(SDC_FILES) flow/handoff_timing.tcl
-	$(SYNC_ENV) CORNERS=$$* SDC=$(4) SPEF=$$< IN=$(2)/$(TOP).odb REVISION=$(1) REPORT=$$@ \
+	SYNCHRONIZERS=$(or $(HANDOFF_SYNTH_$(1)),$(FLOW)/synth)/synchronizers.txt CORNERS=$$* SDC=$(4) SPEF=$$< IN=$(2)/$(TOP).odb REVISION=$(1) REPORT=$$@ \
 	    $(LAYOUT) flow/handoff_timing.tcl > $(2)/work/$$*_timing.log 2>&1
 
 $(2)/$(TOP).lef $(2)/$(TOP)_func.sdc &: $(2)/$(TOP)_slow.spef $(4) $(SDC_FILES) flow/handoff_sdc.tcl
-	$(SYNC_ENV) SDC=$(4) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$(2)/$(TOP)_func.sdc LEF=$(2)/$(TOP).lef \
+	SYNCHRONIZERS=$(or $(HANDOFF_SYNTH_$(1)),$(FLOW)/synth)/synchronizers.txt SDC=$(4) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$(2)/$(TOP)_func.sdc LEF=$(2)/$(TOP).lef \
 	    $(LAYOUT) flow/handoff_sdc.tcl > $(2)/work/func_sdc.log 2>&1
 
 $(2)/$(TOP)_shift.sdc: $(2)/$(TOP)_slow.spef $(SDC_FILES) flow/handoff_sdc.tcl
-	$(SYNC_ENV) SDC=$(SHIFT_SDC) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$$@ \
+	SYNCHRONIZERS=$(or $(HANDOFF_SYNTH_$(1)),$(FLOW)/synth)/synchronizers.txt SDC=$(SHIFT_SDC) SPEF=$(2)/$(TOP)_slow.spef IN=$(2)/$(TOP).odb OUT=$$@ \
 	    $(LAYOUT) flow/handoff_sdc.tcl > $(2)/work/shift_sdc.log 2>&1
 endef
 
