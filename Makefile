@@ -86,12 +86,12 @@ UTILIZATION_R12 ?= $(UTILIZATION)
 ASPECT_R12 ?= $(ASPECT)
 OUTLINE_R12 ?= $(OUTLINE)
 PLACE_DENSITY_R12 ?= $(PLACE_DENSITY)
-# The trunk is an H-tree of BUFx24 on a line north of the macro row down to 16 taps. Below each tap, branch buffers feed leaf buffers and clock gates, each at the centre of its own group of flops, and port registers have leaves of their own. The L2 bus is left out of them, because in the floorplan revision its 215 to 271 um of wire make its inputs setup-critical.
+# The trunk is an H-tree of BUFx24 on a line north of the macro row down to 16 taps. Below each tap, branch buffers feed leaf buffers and clock gates, each at the centre of its own group of flops, and port registers have leaves of their own. Branches, leaves and gates are LVT, whose internal energy is 10 to 20% below SLVT's, and the port registers' leaves stay SLVT, so that they run ahead of the others. The L2 bus is left out of them, because in the floorplan revision its 215 to 271 um of wire make its inputs setup-critical.
 CTS_SETTINGS_R12 = CTS_TAP_PITCH=21 CTS_TRUNK_REACH=90 CTS_TRUNK_LAYERS=M6-M7 CTS_TRUNK_CLEARANCE=5 CTS_ESTIMATE_LAYER=M3 \
     CTS_TRUNK_BUFFER=BUFx24_ASAP7_75t_SL CTS_TAP_BUFFER=BUFx24_ASAP7_75t_SL CTS_TAP_FANOUT=10 \
-    CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_SL CTS_BRANCH_REACH=60 \
-    CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_SL CTS_LEAF_GROUP=16 CTS_LEAF_REACH=28 \
-    CTS_GATE_CELL=ICGx4_ASAP7_75t_SL CTS_WRITE_GATE_CELL=ICGx8DC_ASAP7_75t_SL CTS_GATE_GROUP=16 CTS_GATE_REACH=60 \
+    CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_L CTS_BRANCH_REACH=60 \
+    CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_L CTS_MACRO_BUFFER=BUFx12f_ASAP7_75t_SL CTS_LEAF_GROUP=16 CTS_LEAF_REACH=28 \
+    CTS_GATE_CELL=ICGx4_ASAP7_75t_L CTS_WRITE_GATE_CELL=ICGx8DC_ASAP7_75t_SL CTS_GATE_GROUP=16 CTS_GATE_REACH=60 \
     CTS_PORT_BUFFER=BUFx12f_ASAP7_75t_SL CTS_PORT_GROUP=8 CTS_PORT_OFFSET=20 CTS_PORT_EXCLUDE="l2_* rst_* scan_*" \
     CTS_BRANCH_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f" CTS_LEAF_SIZES="BUFx4f BUFx6f BUFx12f" \
     CTS_GATE_SIZES="ICGx3 ICGx4 ICGx5" CTS_PORT_SIZES="BUFx4f BUFx6f BUFx12f" CTS_BALANCE_TOLERANCE=4 \

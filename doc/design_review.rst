@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review, and S1 to S5 from a second reading
 of the plan. M1 to M4 are counterexamples of the protocol and pipeline
-models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, and E1 to E3 from a review of the floorplan revision. The
+models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, E1 to E3 from a review of the floorplan revision, and C1 to C5 from a review of release 1.2's clock tree plan. The
 plan or the design was fixed for each finding, and the table gives the test
 or run that covers each fix. Bench runs and case names are those of the top-level
 testbench, and the protocol and pipeline models are described in
@@ -151,6 +151,31 @@ testbench, and the protocol and pipeline models are described in
      - low
      - The budget is taken as about 450 ps, and ``l2_req_ready`` is judged on its own path through the skid buffer's enables, which leaves its wire about 100 ps on the frozen base.
      - The revision's sign-off at the slow corner and the L2 paths of the trial in *Runs*, section Floorplan revision on the frozen layout.
+   * - C1
+     - The revision's ECO repairs only the L2 connections, and the base was built and repaired against 45% snoop budgets. Every snoop path of the revision is the base's with 107 ps less budget, which left ``snp0_addr[22]`` to ``u_snoop_if.s1_mshr_addr[22]`` at +18.8 ps in release 1.1 behind 331 ps of delay cells. A rule that keeps hold cells off setup-critical segments, judged on the base alone, sees about +126 ps there and does not act.
+     - high
+     - Release 1.2's base is repaired and routed against the revision's constraints (55% snoop budgets), so its hold repair sees the revision's setup margin, and every snoop port path of the base keeps at least +167 ps at SS (+60 ps at 55%) at the clock tree repair and at global route.
+     - ``scripts/report_snoop_paths.tcl`` on the base's clock tree repair and global route under both constraint sets, and the revision's sign-off, in *Runs*, section Release 1.2.
+   * - C2
+     - The tree's power was first to fall 30%. Summed by instance from release 1.1's power report, the free-running tap subtrees draw about 4.3 of the tree's 5.45 mW (about 1.5 mW on the leaf nets, whose register clock pins stay), the gated subtrees about 0.3 mW, the pads 0.2 mW and the trunk 0.3 mW. Removing every chain and pad and halving the trunk saves about 0.6 mW.
+     - high
+     - The target is 20% below release 1.1's 5.45 mW for the tree's buffers and gates, measured the same way on both layouts, and the total at sign-off is compared with the macros' 48.5 mW stated (34.1 mW by instance and the 1.2 mW each that the limits add). The target was missed by every build of the new tree and is listed in ``signoff/pending``.
+     - ``scripts/report_power_classes.py`` on sign-off's instance report of ``cdu_fix`` and ``cdu_r12``, in *Runs*, section Release 1.2.
+   * - C3
+     - In release 1.1, 357 input bits feed 510 registers directly (the snoop and core address buses feed two registers each). With the tree at 450 ps at SS (about 245 ps at FF), each needs about 40 ps at FF under the zero minimum delay, and an HB1xp67 gives 15 to 40 ps, so one cell on each register's own branch already exceeds a cap of 500.
+     - medium
+     - Each port register has a planned offset from the mean (*Flurries-CDU specification*, section Port registers), input registers early, and the hold arithmetic follows from it. A shared cell ahead of the split is allowed where neither revision is setup-critical on that segment. The caps are 700 cells fed by a port and 1,600 in all.
+     - The hold cells by class and the port registers' offsets at every corner on the base's final layout (``make checks-r12``), in *Runs*, section Release 1.2.
+   * - C4
+     - In release 1.1, 26 of the 37 overflowing edges of the base's global route lie in two full-height columns near x = 120 and 158 um, on L2 fill, snoop and MSHR nets that the frozen pins, regions and mid-strip L2 registers keep. A new tree does not touch them, and a rule that starts detailed routing only at zero overflow would leave no GDS.
+     - medium
+     - The cause of the columns was found (the L2 register region's west edge, the L2 pin nets along the busy south band, and M5 strap columns) and the remaining overflow is recorded with it. The tree is judged by the overflow on its own nets, and detailed routing starts from the best global route when the remaining overflow is on edges with free tracks.
+     - The congestion report of the base's global route, with the cause of what remains, in *Runs*, section Release 1.2.
+   * - C5
+     - Each ``u_line_gate`` clocks its entry's 40 ``line_q`` flops, which sit beside their comparators over a median of about 95 by 39 um (the farthest up to 84 um from the gate), with a median of 39 buffers behind the gate in release 1.1. One ICGx1 cannot reach 84 um within 150 ps without those chains.
+     - medium
+     - Each gate with more than 16 flops is cloned in the layout by flop group, each clone at its group's centre with the gate's inputs, so a line gate becomes three gates of about 13 flops.
+     - The gate-to-register delay of every gate and clone at SS (``make checks-r12``), and sign-off's equivalence on the final netlist.
 
 Three points were noted without a fault. The kit's behavioural model of the
 macro does not compile and ORs each write into the old word, so the project

@@ -337,13 +337,14 @@ them, and everything below a tap is placed at the centre of what it drives.
      - 10.5 um from their parents, 21 um apart. A tap serves the flops of
        its 21 um stretch of the strip.
    * - Branches
-     - about 160, BUFx4f to BUFx24 SLVT
+     - about 160, BUFx4f to BUFx16f LVT
      - The leaf buffers and gates of a stretch are split into ten groups at
        the median across their longer side, and each group gets a branch
        buffer at its centre. Every tap thus drives ten branches.
    * - Leaves and gates
-     - about 350 leaf buffers (BUFx4f to BUFx24 SLVT) and 416 gates (ICGx3
-       to ICGx5 SLVT, ICGx8DC where the slew needs it)
+     - about 350 leaf buffers (BUFx4f to BUFx12f, LVT, or SLVT for port
+       registers and macros) and 416 gates (ICGx3 to ICGx5 LVT, ICGx8DC where
+       the slew needs it)
      - Free-running flops in groups of at most 16 within 28 um, each with a
        leaf buffer at its centre, and port registers in groups of at most 8.
        The flops of each gate in groups of at most 16 within 60 um, each with
@@ -353,6 +354,11 @@ them, and everything below a tap is placed at the centre of what it drives.
      - A macro read clock gets a leaf buffer beside its pin. A write gate
        (ICGx8DC, since the pin alone is 25 fF) stands beside its macro's
        write clock pin.
+
+The trunk and taps are SLVT for speed. Branches, leaves and gates are LVT,
+whose internal energy per transition is 10 to 20% below SLVT's at the same
+size, since they make up most of the tree's power. Port registers' and
+macros' leaves stay SLVT.
 
 Trunk, H-tree and taps run on M6 and M7 (11.9 and 12.5 ohm/um, 0.18 and
 0.15 fF/um), and a repeater drives at most 90 um of wire. An 84 um wire is
@@ -461,9 +467,9 @@ clock tree stage prints the same figures from its own estimate.
    * - Branches
      - 281 ps
    * - Leaf buffers and gates
-     - 316 ps
+     - 322 ps
    * - Flops (mean)
-     - 350 ps
+     - 362 ps
 
 Repair
 ------

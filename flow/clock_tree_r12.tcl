@@ -262,7 +262,7 @@ foreach group [concat [bisect $free $::env(CTS_LEAF_GROUP) $::env(CTS_LEAF_REACH
 }
 foreach iterm $macro_clocks {
     set name clock_macro_[string map {. _} [[$iterm getInst] getName]]
-    set net [add_clock_buffer $name $leaf_master {*}[iterm_location $iterm] $root_net]
+    set net [add_clock_buffer $name $::env(CTS_MACRO_BUFFER) {*}[iterm_location $iterm] $root_net]
     $iterm connect $net
     lappend leaves [$block findInst $name]
 }
