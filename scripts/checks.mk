@@ -74,10 +74,13 @@ check-slvt:
 	@$(call check_result,$(CHECKS)/slvt/report.txt,passed,SLVT share)
 
 # cell models: functions from the kit's Liberty for two-state simulation, the kit's own models for four states
+# Every size of the kit's clock gate shares the ICGx1 model's ports and function, so the layout's tree may use any of them.
 $(CHECK_MODELS)/cells.v: scripts/cell_models.tcl model/ICGx1_ASAP7_75t_R.v
 	@mkdir -p $(@D)
 	OUT=$@ $(CHECK_TIMEOUT) yosys -q -c scripts/cell_models.tcl
 	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" model/ICGx1_ASAP7_75t_R.v > $(@D)/ICGx1_ASAP7_75t_$$vt.v; done
+	for vt in R L SL; do for size in 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC; do \
+	    sed "s/ICGx1_ASAP7_75t_R\b/ICGx$${size}_ASAP7_75t_$$vt/" model/ICGx1_ASAP7_75t_R.v; done; done > $(@D)/clock_gates.v
 
 $(CHECK_MODELS)/kit.v: scripts/kit_models.tcl
 	@mkdir -p $(@D)
@@ -91,7 +94,7 @@ check-scan-shift: $(CHECK_MODELS)/cells.v
 	$(CHECK_TIMEOUT) verilator --binary --timing -j 4 --top-module scan_shift_tb -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-MULTIDRIVEN --x-initial unique --x-assign unique -I$(CHECKS)/scan_shift -Mdir $(CHECKS)/scan_shift/obj \
 	    scripts/scan_shift_tb.sv $(CHECK_FINAL_NETLIST) $(CHECK_MODELS)/cells.v $(CHECK_MODELS)/ICGx1_ASAP7_75t_L.v \
-	    $(CHECK_MODELS)/ICGx1_ASAP7_75t_SL.v model/ICGx1_ASAP7_75t_R.v model/fakeregfile_32x46.v \
+	    $(CHECK_MODELS)/ICGx1_ASAP7_75t_SL.v model/ICGx1_ASAP7_75t_R.v $(CHECK_MODELS)/clock_gates.v model/fakeregfile_32x46.v \
 	    > $(CHECKS)/scan_shift/build.log 2>&1 || { grep -E '%Error' $(CHECKS)/scan_shift/build.log | head -20; exit 1; }
 	-$(CHECK_TIMEOUT) $(CHECKS)/scan_shift/obj/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 \
 	    > $(CHECKS)/scan_shift/sim.log 2>&1
