@@ -91,7 +91,7 @@ CTS_SETTINGS_R12 = CTS_TAP_PITCH=21 CTS_TRUNK_REACH=90 CTS_TRUNK_LAYERS=M6-M7 CT
     CTS_TRUNK_BUFFER=BUFx24_ASAP7_75t_SL CTS_TAP_BUFFER=BUFx24_ASAP7_75t_SL CTS_TAP_FANOUT=10 \
     CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_L CTS_BRANCH_REACH=60 \
     CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_L CTS_MACRO_BUFFER=BUFx12f_ASAP7_75t_SL CTS_LEAF_GROUP=16 CTS_LEAF_REACH=28 \
-    CTS_GATE_CELL=ICGx4_ASAP7_75t_L CTS_WRITE_GATE_CELL=ICGx8DC_ASAP7_75t_SL CTS_GATE_GROUP=16 CTS_GATE_REACH=60 \
+    CTS_GATE_CELL=ICGx4_ASAP7_75t_L CTS_WRITE_GATE_CELL=ICGx8DC_ASAP7_75t_SL CTS_GATE_GROUP=16 CTS_GATE_REACH=50 \
     CTS_PORT_BUFFER=BUFx12f_ASAP7_75t_SL CTS_PORT_GROUP=8 CTS_PORT_OFFSET=20 CTS_PORT_EXCLUDE="l2_* rst_* scan_*" \
     CTS_BRANCH_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f" CTS_LEAF_SIZES="BUFx4f BUFx6f BUFx12f" \
     CTS_GATE_SIZES="ICGx3 ICGx4 ICGx5" CTS_PORT_SIZES="BUFx4f BUFx6f BUFx12f" CTS_BALANCE_TOLERANCE=4 \
@@ -298,13 +298,16 @@ r12_pending = $(foreach limit,$(R12_LIMITS),$(if $(call r12_limit,$(limit)),,$(w
 
 checks-r12:
 	@test -z "$(strip $(call r12_pending))" || echo "limits not held, listed in signoff/pending: $(strip $(call r12_pending))"
+	status=0; \
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk CHECKS=$(R12)/checks CHECK_FINAL_DEF=$(R12)/final.def \
 	    CHECK_FINAL_NETLIST=$(R12)/final.v CHECK_SCAN_CHAINS=$(R12)/scan_chains.txt $(call handoff_spefs,r12) \
-	    check-slvt check-clock-slew check-scan-shift check-xprop
+	    check-slvt check-clock-slew check-scan-shift check-xprop || status=1; \
 	$(MAKE) --no-print-directory -k -f scripts/clock_checks.mk CHECKS=$(R12)/checks CHECK_FINAL_DEF=$(R12)/final.def \
 	    $(call handoff_spefs,r12) CHECK_POWER_INSTANCES=build/signoff/$(TOP)_r12/power/instances.tsv \
-	    $(foreach limit,$(R12_LIMITS),$(call r12_limit,$(limit))) clock-checks
-	$(MAKE) --no-print-directory -f scripts/correlation.mk LAYOUT_FOLDER=$(R12) SIGNOFF_FOLDER=build/signoff/$(TOP)_r12 hold-correlation
+	    $(foreach limit,$(R12_LIMITS),$(call r12_limit,$(limit))) clock-checks || status=1; \
+	$(MAKE) --no-print-directory -f scripts/correlation.mk LAYOUT_FOLDER=$(R12) SIGNOFF_FOLDER=build/signoff/$(TOP)_r12 \
+	    hold-correlation || status=1; \
+	exit $$status
 
 # Release 1.2 signs off the base laid out again from the fixed netlist and its floorplan revision, RELEASE=1.1 the two
 # fixed revisions and RELEASE=1.0 the base and the floorplan revision as they were released.

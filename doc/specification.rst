@@ -343,11 +343,11 @@ them, and everything below a tap is placed at the centre of what it drives.
        buffer at its centre. Every tap thus drives ten branches.
    * - Leaves and gates
      - about 350 leaf buffers (BUFx4f to BUFx12f, LVT, or SLVT for port
-       registers and macros) and 416 gates (ICGx3 to ICGx5 LVT, ICGx8DC where
+       registers and macros) and 508 gates (ICGx3 to ICGx5 LVT, ICGx8DC where
        the slew needs it)
      - Free-running flops in groups of at most 16 within 28 um, each with a
        leaf buffer at its centre, and port registers in groups of at most 8.
-       The flops of each gate in groups of at most 16 within 60 um, each with
+       The flops of each gate in groups of at most 16 within 50 um, each with
        a gate of its own at its centre.
    * - Flops
      - 9,322 flops and 24 macro clock pins
@@ -367,10 +367,11 @@ at SS. Nets below the taps take the signal layers.
 
 Gates stand low in the tree, at the same depth as the leaf buffers, so that a
 gate's clock pin is one stage ahead of its flops. A gate with more than 16
-flops is cloned in the layout. An MSHR entry's line gate clocks 40 flops
-spread over about 95 um by 39 um and becomes three gates of about 13 flops,
-and a directory row's gate (24 flops) becomes two. The control and wake gates
-keep one gate each, so the 232 gates of the netlist become 416. Each clone
+flops, or whose flops spread over more than 50 um, is cloned in the layout.
+An MSHR entry's line gate clocks 40 flops spread over about 95 um by 39 um
+and becomes three to five gates of 8 to 16 flops, and a directory row's gate
+(24 flops) becomes two. Most control and wake gates keep one gate each, so
+the 232 gates of the netlist become 508. Each clone
 has the gate's clock, enable and test inputs, so the netlist stays
 equivalent to the RTL. Every gate's clock pin adds 2.2 fF to the
 free-running part of the tree, which is why gates are not cloned further.

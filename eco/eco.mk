@@ -8,8 +8,6 @@ ECO_ENV = SDC=$(ECO_FUNC_SDC) CORNERS="$(CORNERS)"
 ECO_COMMON = flow/setup.tcl eco/l2_nets.tcl
 # On release 1.2's base the 147 L2 connections converge on the west end of the eastern pin span (x 248 to 254 um, y 0 to 4 um), where the base's snoop wiring leaves 3 to 7 horizontal tracks per gcell edge, and the global route keeps up to 24 edges there one track over. The detailed router clears them.
 ECO_ROUTE_LIMIT_R12 = ECO_OVERFLOW_EDGES=30
-# Release 1.2 asks the revision for +60 ps of setup at SS, and its L2 connections are the only paths that the revision's repair may change, so they are repaired to that margin.
-ECO_REPAIR_SETTINGS_R12 = SETUP_MARGIN=70
 
 # $(1) is the revision's target, $(2) its folder, $(3) the routed base it starts from and $(4) the suffix of the base's
 # repair and route settings
