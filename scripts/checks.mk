@@ -79,15 +79,18 @@ $(CHECK_MODELS)/cells.v: scripts/cell_models.tcl model/ICGx1_ASAP7_75t_R.v
 	@mkdir -p $(@D)
 	OUT=$@ $(CHECK_TIMEOUT) yosys -q -c scripts/cell_models.tcl
 	for vt in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" model/ICGx1_ASAP7_75t_R.v > $(@D)/ICGx1_ASAP7_75t_$$vt.v; done
+
+$(CHECK_MODELS)/clock_gates.v: model/ICGx1_ASAP7_75t_R.v
+	@mkdir -p $(@D)
 	for vt in R L SL; do for size in 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC; do \
-	    sed "s/ICGx1_ASAP7_75t_R\b/ICGx$${size}_ASAP7_75t_$$vt/" model/ICGx1_ASAP7_75t_R.v; done; done > $(@D)/clock_gates.v
+	    sed "s/ICGx1_ASAP7_75t_R\b/ICGx$${size}_ASAP7_75t_$$vt/" model/ICGx1_ASAP7_75t_R.v; done; done > $@
 
 $(CHECK_MODELS)/kit.v: scripts/kit_models.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/kit_models.tcl $@
 
 # scan shift through every chain of the final netlist
-check-scan-shift: $(CHECK_MODELS)/cells.v
+check-scan-shift: $(CHECK_MODELS)/cells.v $(CHECK_MODELS)/clock_gates.v
 	@mkdir -p $(CHECKS)/scan_shift
 	tclsh scripts/testbench_setup.tcl $(CHECK_FINAL_NETLIST) $(CHECK_TOP) $(CHECKS)/scan_shift $(CHECK_SCAN_CHAINS)
 	rm -rf $(CHECKS)/scan_shift/obj
