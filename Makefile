@@ -98,7 +98,7 @@ CTS_SETTINGS_R12 = CTS_TAP_PITCH=21 CTS_TRUNK_REACH=90 CTS_TRUNK_LAYERS=M6-M7 CT
     CTS_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f BUFx24 ICGx3 ICGx4 ICGx5 ICGx8DC" \
     CTS_FABRIC_BUFFERS="BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R" \
     CTS_MAX_SLEW=40 CTS_SLEW_AIM=50 CTS_SLEW_LIMIT=60 CTS_MAX_SKEW=30
-# On this layout the flow's extraction reads at most 4.9 ps more hold slack than sign-off at the fast corner (scripts/hold_correlation.tcl), so the routed repair keeps 5 ps. The placement estimate reads up to 28.6 ps more, mostly at bank 1's macro address inputs, which the later stages repair.
+# On the first build of this layout the flow's extraction read at most 4.9 ps more hold slack than sign-off at the fast corner (scripts/hold_correlation.tcl), so the routed repair keeps 5 ps; make checks-r12 measures it again on every build. The placement estimate reads up to 28.6 ps more, mostly at bank 1's macro address inputs, which the later stages repair.
 REPAIR_SETTINGS_R12 = SETUP_MARGIN=10 HOLD_MARGIN=14 ROUTED_HOLD_MARGIN=5 HOLD_BUFFER_PERCENT=30
 ROUTE_SETTINGS_R12 = $(ROUTE_SETTINGS)
 
@@ -289,7 +289,7 @@ include eco/eco.mk
 include eco/fix/fix.mk
 
 # project checks on release 1.2's base, with its own scan chains and parasitics
-# Release 1.2's targets for its tree, hold cells and power, each measured by the project's own scripts. A target that is listed by its key in signoff/pending is measured and reported but not held, and the run says so.
+# Release 1.2's targets for its tree, hold cells and power, each measured by the project's own scripts. The power check reads the classes that the clock tree check writes, so they run one after the other. A target that is listed by its key in signoff/pending is measured and reported but not held, and the run says so.
 R12_LIMITS = MEAN_ARRIVAL_PS:450:clock_mean_arrival SPREAD_PS:50:clock_arrival_spread GATE_TO_REGISTER_PS:150:clock_gate_to_register \
     TREE_BUFFERS:1500:clock_tree_buffers HOLD_CELLS:1600:hold_cells PORT_FED_HOLD_CELLS:700:port_fed_hold_cells \
     TREE_POWER_MW:4.358:clock_tree_power POWER_MW:66.81:total_power
@@ -302,7 +302,7 @@ checks-r12:
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk CHECKS=$(R12)/checks CHECK_FINAL_DEF=$(R12)/final.def \
 	    CHECK_FINAL_NETLIST=$(R12)/final.v CHECK_SCAN_CHAINS=$(R12)/scan_chains.txt $(call handoff_spefs,r12) \
 	    check-slvt check-clock-slew check-scan-shift check-xprop || status=1; \
-	$(MAKE) --no-print-directory -k -f scripts/clock_checks.mk CHECKS=$(R12)/checks CHECK_FINAL_DEF=$(R12)/final.def \
+	$(MAKE) --no-print-directory -k -j1 -f scripts/clock_checks.mk CHECKS=$(R12)/checks CHECK_FINAL_DEF=$(R12)/final.def \
 	    $(call handoff_spefs,r12) CHECK_POWER_INSTANCES=build/signoff/$(TOP)_r12/power/instances.tsv \
 	    $(foreach limit,$(R12_LIMITS),$(call r12_limit,$(limit))) clock-checks || status=1; \
 	$(MAKE) --no-print-directory -f scripts/correlation.mk LAYOUT_FOLDER=$(R12) SIGNOFF_FOLDER=build/signoff/$(TOP)_r12 \
