@@ -184,19 +184,50 @@ adds to it.
 Hand-off views
 ==============
 
-Release 1.1 delivers two revisions, the frozen floorplan with the backoff
-fix (``fix``) and the floorplan revision with the L2 bus on the eastern
-quarter and the same fix (``eco_fix``). Their views replace those of release
-1.0 (``base`` and ``eco``), which stay buildable for reference. The backoff
-exponent is the only functional difference between the two releases. At
-BACKOFF INIT 0 and MAX 15, the nack after the retry count has saturated
-draws its delay below 2^14 cycles, as section Nacks and backoff of
-*Flurries-CDU interface* gives, where release 1.0 drew it below 2^15.
+Release 1.2 delivers two revisions, the frozen floorplan (``r12``) and the
+floorplan revision with the L2 bus on the eastern quarter (``eco_r12``), both
+placed and routed again on a new clock tree from release 1.1's netlist. Their
+views replace those of release 1.1 (``fix`` and ``eco_fix``) and release 1.0
+(``base`` and ``eco``), which stay buildable for reference. Pins, outline and
+function are release 1.1's. Release 1.1's backoff exponent differs from
+release 1.0's: at BACKOFF INIT 0 and MAX 15, the nack after the retry count
+has saturated draws its delay below 2^14 cycles, as section Nacks and backoff
+of *Flurries-CDU interface* gives, where release 1.0 drew it below 2^15.
+
+For the top level, release 1.2 changes the clock latency, the timing models
+and the port registers' clock offsets. The mean clock arrival at the
+registers, from the ``clk_mesh`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.1 (``fix``)
+     - Release 1.2 (``r12``)
+   * - SS
+     - 649.8 ps
+     - 302.5 ps
+   * - TT
+     - 472.4 ps
+     - 238.4 ps
+   * - FF
+     - 369.9 ps
+     - 204.8 ps
+
+The figures come from ``make checks-r12``'s clock tree report without
+derates, on each base with its hand-off parasitics. The revision ``eco_r12``
+keeps the base's tree, which its sign-off holds frozen.
+
+The snoop and core input registers are clocked up to 25 ps ahead of the
+mean at SS, within the port skew limit of 5% of the period, and the SDC's
+port budgets still count from the mean arrival. The macros' clock pins are
+not ports, so nothing else changes at the boundary.
 
 Each revision has its own set of views, written from its own routed database
-under ``build/handoff/fix``, ``build/handoff/eco_fix``,
-``build/handoff/base`` and ``build/handoff/eco``. ``make handoff`` builds all
-four, and ``make handoff-fix`` or ``make handoff-eco_fix`` builds one. The
+under ``build/handoff/r12``, ``build/handoff/eco_r12``, ``build/handoff/fix``,
+``build/handoff/eco_fix``, ``build/handoff/base`` and ``build/handoff/eco``.
+``make handoff`` builds all six, and ``make handoff-r12`` or ``make
+handoff-eco_r12`` builds one. The
 views of one revision must be used together, because the pins and the port
 budgets of the floorplan revisions differ.
 
@@ -241,8 +272,8 @@ of the clock port would otherwise be counted into every arc.
 
 The two floorplans have the same function within a release, the same
 outline, clock tree and pins other than ``l2_*``, and the same scan shift
-constraints. They differ as follows, for ``fix`` and ``eco_fix`` as for
-``base`` and ``eco``.
+constraints. They differ as follows, for ``r12`` and ``eco_r12`` and for
+``fix`` and ``eco_fix`` as for ``base`` and ``eco``.
 
 .. list-table::
    :header-rows: 1
@@ -264,8 +295,8 @@ constraints. They differ as follows, for ``fix`` and ``eco_fix`` as for
      - ``constraints/cdu_func.sdc``
      - ``constraints/cdu_eco_func.sdc``
    * - Layout
-     - Routed at RTL freeze, with four cells of the fix added
-     - The frozen layout with buffers added on the L2 nets, and the same four cells
+     - Routed at RTL freeze, with four cells of the fix added (release 1.2: routed again on the new tree)
+     - The frozen layout with buffers added on the L2 nets, and the same four cells (release 1.2: the same ECO on release 1.2's base)
 
 The snoop budgets apply to ``snp0_*`` and ``snp1_*`` inputs and responses
 alike. The L2, core and AHB-Lite budgets are the same in both revisions.

@@ -472,6 +472,43 @@ clock tree stage prints the same figures from its own estimate.
    * - Flops (mean)
      - 362 ps
 
+Clock power
+-----------
+
+The tree's power is estimated by part from its cell counts, the cells'
+internal energy in the typical Liberty, and the clock pins and wires each part
+switches at 933 MHz, 0.7 V, as sign-off's power report counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Expected (mW)
+   * - Trunk and taps
+     - 33 BUFx24 SLVT
+     - 0.8
+   * - Free-running subtrees (branches, leaves and their nets, which carry the gates' clock pins)
+     - about 510 buffers
+     - 4.0
+   * - Gated subtrees
+     - none, the gates drive their flops
+     - 0
+   * - Gates
+     - about 500
+     - 0.3
+   * - Pads
+     - none
+     - 0
+   * - Macro leaves
+     - 12
+     - 0.2
+
+The flops' clock pins and the leaf wires of the free-running flops take about
+1.5 mW of the free-running part whatever the tree, so the plan's total of
+about 5.3 mW cannot reach 20% below release 1.1's 5.45 mW. The target is
+listed in ``signoff/pending``.
+
 Repair
 ------
 

@@ -279,7 +279,9 @@ Fixed configurations
 ====================
 
 The fixed configurations run a patched copy of the testbench
-(``eco/fix/bench.patch``) on the RTL with the backoff fix. Its model holds the
+(``eco/fix/bench.patch``) on the RTL with the backoff fix. Release 1.1's
+configurations and release 1.2's, which share that RTL, run the same eleven
+runs (``eco/fix/design.json``). Its model holds the
 reissue after every nack to the draw exactly. The request must not be at the
 pins before cycle X+3+d, and in every later cycle until it is, ``l2_req_valid``
 must be high for another request, accepted or held by ``l2_req_ready`` low.

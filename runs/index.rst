@@ -171,10 +171,37 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 9,309
      - :doc:`release_1_1`
+   * - Release 1.2, builds A to F of the new clock tree
+     - routed, four with sign-off's power and slack
+     - +45.5 to +75.4
+     - 0
+     - +6.0 to +11.4
+     - 47 to 74 (four builds)
+     - 0
+     - n/a
+     - :doc:`release_1_2`
+   * - Release 1.2, base (``cdu_r12``), commit 0c10bea
+     - whole sign-off
+     - +67.2
+     - 0
+     - +7.5
+     - 48
+     - 0
+     - 8,634
+     - :doc:`release_1_2`
+   * - Release 1.2, revision (``cdu_eco_r12``), commit 0c10bea
+     - whole sign-off
+     - +61.7
+     - 0
+     - +8.3
+     - 24 edges
+     - 0
+     - 8,694
+     - :doc:`release_1_2`
 
 The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision and the releases are sign-off's; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
-buffers; sign-off's cell area leaves out fill, decap and taps. The overflow of release 1.1's rows is that of the fix's incremental global route.
+buffers; sign-off's cell area leaves out fill, decap and taps. The overflow of release 1.1's rows is that of the fix's incremental global route, and that of release 1.2's revision the edges of its own global route.
 
 The worst paths of the specification's named risks are recorded apart, for
 the frozen layout in :doc:`risk_paths` and for the rebuilt base in

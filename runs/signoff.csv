@@ -53,6 +53,24 @@ cdu_eco_fix,setup_slack_ns,0.018806
 cdu_eco_fix,synth_cells,51057
 cdu_eco_fix,timed_endpoints,39764
 cdu_eco_fix,wire_length_um,607213
+cdu_eco_r12,bench_cycles,4000
+cdu_eco_r12,bench_marks_per_cycle,2
+cdu_eco_r12,bench_outstanding_misses_peak,52
+cdu_eco_r12,bench_snoop_latency_max_cycles,5
+cdu_eco_r12,bench_snoop_lookups_per_cycle,2
+cdu_eco_r12,cell_area_um2,8694
+cdu_eco_r12,core_area_um2,18175.5
+cdu_eco_r12,die_area_um2,19020.7
+cdu_eco_r12,excepted_endpoints,240
+cdu_eco_r12,exceptions,10
+cdu_eco_r12,hold_slack_ns,0.00829
+cdu_eco_r12,max_delays_ns,15.071
+cdu_eco_r12,period_ns,1.071
+cdu_eco_r12,power_mw,66.8972
+cdu_eco_r12,setup_slack_ns,0.061731
+cdu_eco_r12,synth_cells,51057
+cdu_eco_r12,timed_endpoints,40316
+cdu_eco_r12,wire_length_um,605554
 cdu_fix,bench_cycles,4000
 cdu_fix,bench_marks_per_cycle,2
 cdu_fix,bench_outstanding_misses_peak,52
@@ -71,3 +89,21 @@ cdu_fix,setup_slack_ns,0.069283
 cdu_fix,synth_cells,51057
 cdu_fix,timed_endpoints,39764
 cdu_fix,wire_length_um,597197
+cdu_r12,bench_cycles,4000
+cdu_r12,bench_marks_per_cycle,2
+cdu_r12,bench_outstanding_misses_peak,52
+cdu_r12,bench_snoop_latency_max_cycles,5
+cdu_r12,bench_snoop_lookups_per_cycle,2
+cdu_r12,cell_area_um2,8633.66
+cdu_r12,core_area_um2,18175.5
+cdu_r12,die_area_um2,19020.7
+cdu_r12,excepted_endpoints,240
+cdu_r12,exceptions,10
+cdu_r12,hold_slack_ns,0.007527
+cdu_r12,max_delays_ns,15.071
+cdu_r12,period_ns,1.071
+cdu_r12,power_mw,66.7727
+cdu_r12,setup_slack_ns,0.067211
+cdu_r12,synth_cells,51057
+cdu_r12,timed_endpoints,40316
+cdu_r12,wire_length_um,596518
