@@ -180,7 +180,7 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - n/a
      - :doc:`release_1_2`
-   * - Release 1.2, base (``cdu_r12``), commit 0c10bea
+   * - Release 1.2, base (``cdu_r12``), commit 7d2d7fc
      - whole sign-off
      - +67.2
      - 0
@@ -189,7 +189,7 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 8,634
      - :doc:`release_1_2`
-   * - Release 1.2, revision (``cdu_eco_r12``), commit 0c10bea
+   * - Release 1.2, revision (``cdu_eco_r12``), commit 7d2d7fc
      - whole sign-off
      - +61.7
      - 0

@@ -384,7 +384,10 @@ check beside the clock tree check under ``-j3``, before the latter had written
 the instance classes, so it failed on a missing file and ``make signoff`` ended
 with status 2. Commit 7d2d7fc runs those checks one after the other and
 changes nothing else. ``make checks-r12`` at 7d2d7fc, on that run's build,
-gave the figures below.
+passed. Then one ``make -j3 signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of 7d2d7fc, the release, built and signed off the same layouts in
+77 minutes, with the same two verdicts, every project check passing and exit
+status 0. Both runs read the figures below.
 
 .. list-table::
    :header-rows: 1
