@@ -14,8 +14,8 @@ R12 := build/r12
 FUNC_SDC := constraints/cdu_func.sdc
 ECO_FUNC_SDC := constraints/cdu_eco_func.sdc
 SHIFT_SDC := constraints/cdu_shift.sdc
-# the floorplan revision's constraints count only in the stamps of the stages that read them
-SDC_FILES := $(filter-out constraints/cdu_eco_%,$(wildcard constraints/*.sdc))
+# the floorplan revision's and the speed grade's constraints count only in the stamps of the stages that read them
+SDC_FILES := $(filter-out constraints/cdu_eco_% constraints/%_6400_func.sdc,$(wildcard constraints/*.sdc))
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 export THREADS FLOW_HOME
@@ -118,59 +118,59 @@ stage_env = SDC=$(1) SYNCHRONIZERS=$(2)/synchronizers.txt
 timed_env = $(call stage_env,$(1),$(2)) CORNERS="$(CORNERS)"
 
 # $(1) is the layout's folder, $(2) the folder of its netlist, $(3) its clock tree script, $(4) the SDC of its
-# timing repair and routing, and $(5) the suffix of its settings
+# timing repair and routing, $(5) the suffix of its settings and $(6) the SDC of its other stages
 define layout_flow
 # floorplan, scan swap and power grid
 $(1)/2_floorplan.stamp: $(2)/$(TOP).v FORCE
-	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(SDC_FILES),UTILIZATION=$(UTILIZATION$(5)) ASPECT=$(ASPECT$(5)) OUTLINE=$(OUTLINE$(5))$(if $(FLOORPLAN_SETTINGS$(5)), $(FLOORPLAN_SETTINGS$(5))))
+	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(6)),UTILIZATION=$(UTILIZATION$(5)) ASPECT=$(ASPECT$(5)) OUTLINE=$(OUTLINE$(5))$(if $(FLOORPLAN_SETTINGS$(5)), $(FLOORPLAN_SETTINGS$(5))))
 
 $(1)/2_floorplan.odb: $(1)/2_floorplan.stamp
-	$(call stage_env,$(FUNC_SDC),$(2)) NETLIST=$(2)/$(TOP).v TOP=$(TOP) UTILIZATION=$(UTILIZATION$(5)) ASPECT=$(ASPECT$(5)) \
+	$(call stage_env,$(6),$(2)) NETLIST=$(2)/$(TOP).v TOP=$(TOP) UTILIZATION=$(UTILIZATION$(5)) ASPECT=$(ASPECT$(5)) \
 	    OUTLINE="$(OUTLINE$(5))" $(FLOORPLAN_SETTINGS$(5)) OUT=$$@ $(LAYOUT) flow/floorplan.tcl > $(1)/2_floorplan.log 2>&1
 
 $(1)/3_scan.stamp: $(1)/2_floorplan.odb FORCE
 	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/scan_swap.tcl,)
 
 $(1)/3_scan.odb: $(1)/3_scan.stamp
-	$(call stage_env,$(FUNC_SDC),$(2)) IN=$(1)/2_floorplan.odb OUT=$$@ $(LAYOUT) flow/scan_swap.tcl > $(1)/3_scan.log 2>&1
+	$(call stage_env,$(6),$(2)) IN=$(1)/2_floorplan.odb OUT=$$@ $(LAYOUT) flow/scan_swap.tcl > $(1)/3_scan.log 2>&1
 
 $(1)/4_pdn.stamp: $(1)/3_scan.odb FORCE
-	$$(call stamp,$$< flow/setup.tcl flow/pdn.tcl,)
+	$$(call stamp,$$< flow/setup.tcl flow/pdn.tcl,$(PDN_SETTINGS$(5)))
 
 $(1)/4_pdn.odb: $(1)/4_pdn.stamp
-	$(call stage_env,$(FUNC_SDC),$(2)) IN=$(1)/3_scan.odb OUT=$$@ $(LAYOUT) flow/pdn.tcl > $(1)/4_pdn.log 2>&1
+	$(call stage_env,$(6),$(2)) $(PDN_SETTINGS$(5)) IN=$(1)/3_scan.odb OUT=$$@ $(LAYOUT) flow/pdn.tcl > $(1)/4_pdn.log 2>&1
 
 # placement
 $(1)/5_global_place.stamp: $(1)/4_pdn.odb FORCE
-	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES),PLACE_DENSITY=$(PLACE_DENSITY$(5))$(if $(PLACE_SETTINGS$(5)), $(PLACE_SETTINGS$(5))))
+	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(6)),PLACE_DENSITY=$(PLACE_DENSITY$(5))$(if $(PLACE_SETTINGS$(5)), $(PLACE_SETTINGS$(5))))
 
 $(1)/5_global_place.odb: $(1)/5_global_place.stamp
-	$(call stage_env,$(FUNC_SDC),$(2)) PLACE_DENSITY=$(PLACE_DENSITY$(5)) $(PLACE_SETTINGS$(5)) IN=$(1)/4_pdn.odb OUT=$$@ \
+	$(call stage_env,$(6),$(2)) PLACE_DENSITY=$(PLACE_DENSITY$(5)) $(PLACE_SETTINGS$(5)) IN=$(1)/4_pdn.odb OUT=$$@ \
 	    DEF=$(1)/5_global_place.def CHAINS=$(1)/scan_chains.txt $(LAYOUT) flow/global_place.tcl > $(1)/5_global_place.log 2>&1
 
 $(1)/6_detail_place.stamp: $(1)/5_global_place.odb FORCE
-	$$(call stamp,$$< flow/setup.tcl flow/detail_place.tcl $(SDC_FILES),)
+	$$(call stamp,$$< flow/setup.tcl flow/detail_place.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(6)),)
 
 $(1)/6_detail_place.odb: $(1)/6_detail_place.stamp
-	$(call stage_env,$(FUNC_SDC),$(2)) IN=$(1)/5_global_place.odb OUT=$$@ DEF=$(1)/6_detail_place.def \
+	$(call stage_env,$(6),$(2)) IN=$(1)/5_global_place.odb OUT=$$@ DEF=$(1)/6_detail_place.def \
 	    $(LAYOUT) flow/detail_place.tcl > $(1)/6_detail_place.log 2>&1
 
 # clock tree and its timing repair
 $(1)/7_clock_tree.stamp: $(1)/6_detail_place.odb FORCE
-	$$(call stamp,$$< flow/setup.tcl $(3) flow/scan_order.tcl tools/layout_hooks.tcl $(SDC_FILES),$(CORNERS) $(CTS_SETTINGS$(5)))
+	$$(call stamp,$$< flow/setup.tcl $(3) flow/scan_order.tcl tools/layout_hooks.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(6)),$(CORNERS) $(CTS_SETTINGS$(5)))
 
 $(1)/7_clock_tree.odb: $(1)/7_clock_tree.stamp
-	$(call timed_env,$(FUNC_SDC),$(2)) $(CTS_SETTINGS$(5)) IN=$(1)/6_detail_place.odb OUT=$$@ $(LAYOUT) $(3) > $(1)/7_clock_tree.log 2>&1
+	$(call timed_env,$(6),$(2)) $(CTS_SETTINGS$(5)) IN=$(1)/6_detail_place.odb OUT=$$@ $(LAYOUT) $(3) > $(1)/7_clock_tree.log 2>&1
 
 $(1)/8_cts_repair.stamp: $(1)/7_clock_tree.odb FORCE
-	$$(call stamp,$$< flow/setup.tcl flow/cts_repair.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(4)),$(CORNERS) $(REPAIR_SETTINGS$(5)))
+	$$(call stamp,$$< flow/setup.tcl flow/cts_repair.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(4) $(6)),$(CORNERS) $(REPAIR_SETTINGS$(5)))
 
 $(1)/8_cts_repair.odb: $(1)/8_cts_repair.stamp
 	$(call timed_env,$(4),$(2)) $(REPAIR_SETTINGS$(5)) IN=$(1)/7_clock_tree.odb OUT=$$@ $(LAYOUT) flow/cts_repair.tcl > $(1)/8_cts_repair.log 2>&1
 
 # routing
 $(1)/9_global_route.stamp: $(1)/8_cts_repair.odb FORCE
-	$$(call stamp,$$< flow/setup.tcl flow/global_route.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(4)),$(CORNERS) $(REPAIR_SETTINGS$(5)) $(ROUTE_SETTINGS$(5)))
+	$$(call stamp,$$< flow/setup.tcl flow/global_route.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(4) $(6)),$(CORNERS) $(REPAIR_SETTINGS$(5)) $(ROUTE_SETTINGS$(5)))
 
 $(1)/9_global_route.odb: $(1)/9_global_route.stamp
 	$(call timed_env,$(4),$(2)) $(REPAIR_SETTINGS$(5)) $(ROUTE_SETTINGS$(5)) CONGESTION=$(1)/9_congestion.rpt IN=$(1)/8_cts_repair.odb OUT=$$@ \
@@ -185,10 +185,10 @@ $(1)/10_detail_route.odb: $(1)/10_detail_route.stamp
 
 # fill, and the database, DEF and netlist for sign-off
 $(1)/final.stamp: $(1)/10_detail_route.odb FORCE
-	$$(call stamp,$$< flow/setup.tcl flow/finish.tcl $(SDC_FILES),$(CORNERS))
+	$$(call stamp,$$< flow/setup.tcl flow/finish.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(6)),$(CORNERS))
 
 $(1)/final.def: $(1)/final.stamp
-	$(call timed_env,$(FUNC_SDC),$(2)) IN=$(1)/10_detail_route.odb OUT=$(1)/final.odb DEF=$$@.new NETLIST=$(1)/final.v SPEF=$(1)/final.spef \
+	$(call timed_env,$(6),$(2)) IN=$(1)/10_detail_route.odb OUT=$(1)/final.odb DEF=$$@.new NETLIST=$(1)/final.v SPEF=$(1)/final.spef \
 	    $(LAYOUT) flow/finish.tcl > $(1)/final.log 2>&1
 	mv $$@.new $$@
 
@@ -203,8 +203,8 @@ $(1)/layout.png: $(1)/final.def flow/layout_image.tcl
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(1)/layout_image.log 2>&1
 endef
 
-$(eval $(call layout_flow,$(FLOW),$(FLOW)/synth,flow/clock_tree.tcl,$(FUNC_SDC),))
-$(eval $(call layout_flow,$(R12),$(R12_SYNTH),$(CLOCK_TREE_SCRIPT_R12),$(ECO_FUNC_SDC),_R12))
+$(eval $(call layout_flow,$(FLOW),$(FLOW)/synth,flow/clock_tree.tcl,$(FUNC_SDC),,$(FUNC_SDC)))
+$(eval $(call layout_flow,$(R12),$(R12_SYNTH),$(CLOCK_TREE_SCRIPT_R12),$(ECO_FUNC_SDC),_R12,$(FUNC_SDC)))
 
 # hand-off views of every revision, each in a folder of its own
 # Each corner's Liberty, SPEF and timing report come from a session of their own, since with several corners loaded a view can take another corner's delays.
@@ -287,6 +287,7 @@ handoff_spefs = CHECK_SPEF_slow=$(HANDOFF)/$(1)/$(TOP)_slow.spef CHECK_SPEF_typi
 include tb/proofs.mk
 include eco/eco.mk
 include eco/fix/fix.mk
+include grade/grade.mk
 
 # project checks on release 1.2's base, with its own scan chains and parasitics
 # Release 1.2's targets for its tree, hold cells and power, each measured by the project's own scripts. The power check reads the classes that the clock tree check writes, so they run one after the other. A target that is listed by its key in signoff/pending is measured and reported but not held, and the run says so.

@@ -28,8 +28,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grid
 # Each macro draws about 6 mA from its horizontal M4 rails, so its own M5 straps, six of each net over its width, take the place of the core's there. They stay 0.12 um wide with single V5 and V6 cuts in their stacks, because wider straps get vias whose M4 pads are 96 nm tall, an even multiple of the minimum width that the deck forbids. The core's straps end at the macro's own edge, since a halo of 1 um left the rails beside the macros without vias up.
+# A layout may set the straps closer (MACRO_STRAP_PITCH and MACRO_STRAP_SPACING) for more stacks under each macro.
+set macro_strap_pitch [expr {[info exists ::env(MACRO_STRAP_PITCH)] ? $::env(MACRO_STRAP_PITCH) : 1.0}]
+set macro_strap_spacing [expr {[info exists ::env(MACRO_STRAP_SPACING)] ? $::env(MACRO_STRAP_SPACING) : 0.3}]
+set macro_strap_offset [expr {[info exists ::env(MACRO_STRAP_OFFSET)] ? $::env(MACRO_STRAP_OFFSET) : 0.3}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo {0 0 0 0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.3 -pitch 1.0 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing $macro_strap_spacing -pitch $macro_strap_pitch -offset $macro_strap_offset
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114 -min_width_layers {M6}
