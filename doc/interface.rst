@@ -1031,17 +1031,24 @@ reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 20 32 24 24
 
    * - Reset
      - Minimum low time
-     - At the nominal clocks
+     - ``clk_mesh`` at 933.3 MHz
+     - ``clk_mesh`` at 1066.7 MHz
    * - ``rst_mesh_n``
-     - 30 ``clk_mesh`` cycles and 8 ``clk_fabric`` cycles, whichever is longer
+     - 30 ``clk_mesh`` cycles, and 3 ``clk_fabric`` cycles plus 1 ``clk_mesh`` cycle, whichever is longer
      - 32.14 ns
+     - 28.13 ns
    * - ``rst_fabric_n``
      - 8 ``clk_fabric`` cycles
      - 32 ns
+     - 32 ns
+
+At both clocks the 30 ``clk_mesh`` cycles are the longer part. The fabric
+part lets the fabric side see the reset and withdraw a waiting access before
+the mesh side leaves reset.
 
 Mesh reset
 ----------

@@ -678,6 +678,271 @@ revision is a script on the routed database of the frozen design, with its
 own sign-off configuration (``cdu_eco``) carrying the same limits, a frozen
 table and its own targets.
 
+Speed grade at 1066.7 MHz
+=========================
+
+The faster bin runs the mesh at 1066.7 MHz (0.9375 ns), a third of the
+DDR5-6400 transfer clock. Every other figure stands: SS at 0.63 V and 100 C
+with 5% OCV, hold also at FF, 32 ps and 8 ps of uncertainty, port budgets as
+shares of the period, the fabric clock at 250 MHz and scan shift at 100 MHz.
+Because every budget is a share of the period and the uncertainty is
+absolute, a layout closed at 0.9375 ns also meets 1.071 ns. Release 1.3's
+base and revision therefore replace release 1.2's for both bins, and each is
+signed off at both clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 28 28
+
+   * - Configuration
+     - Layout
+     - Limits
+     - Functional SDC
+   * - ``cdu_6400``
+     - release 1.3's base
+     - 0.9375 ns
+     - ``cdu_6400_func.sdc``
+   * - ``cdu_eco_6400``
+     - release 1.3's revision
+     - 0.9375 ns, snoop at 55%
+     - ``cdu_eco_6400_func.sdc``
+   * - ``cdu_5600``
+     - release 1.3's base
+     - 1.071 ns
+     - ``cdu_func.sdc``
+   * - ``cdu_eco_5600``
+     - release 1.3's revision
+     - 1.071 ns, snoop at 55%
+     - ``cdu_eco_func.sdc``
+
+Budgets at 0.9375 ns
+--------------------
+
+Less the 32 ps of setup uncertainty, 905.5 ps of the period remain, and with
+the 5% OCV derate a register-to-register path may have 862.4 ps of SS delay.
+Against the 1.071 ns of the constraints, every register-to-register path
+loses 133.5 ps, a snoop or L2 input 73.4 ps (60.1 ps at the revision's 55%)
+and a core input 80.1 ps. The port skew limit, 5% of the period, is 46.9 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Interface
+     - Outside
+     - Inside the block
+     - Less uncertainty
+   * - Snoop in and response out
+     - 45%, 421.9 ps
+     - 515.6 ps
+     - 483.6 ps
+   * - Snoop, in the revision
+     - 55%, 515.6 ps
+     - 421.9 ps
+     - 389.9 ps
+   * - Core port
+     - 40%, 375.0 ps
+     - 562.5 ps
+     - 530.5 ps
+   * - L2 bus
+     - 45%, 421.9 ps
+     - 515.6 ps
+     - 483.6 ps
+   * - AHB-Lite
+     - 50% of 4000 ps
+     - 2000 ps
+     - 1968 ps
+
+Trial on release 1.2
+--------------------
+
+Before any change, release 1.2's routed base and revision were timed at
+0.9375 ns by the sign-off configurations ``cdu_6400_trial`` and
+``cdu_eco_6400_trial`` (timing, power and IR drop only). The failing setup
+endpoints at SS, by class, with the worst of each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Class
+     - Base
+     - Revision
+     - Worst path (base)
+   * - Bank 1 to the resolver
+     - 159
+     - 219
+     - ``u_bank1.last_way[0]`` to ``u_resolver.note_count[9]``, -66.3 ps
+   * - Within the MSHR
+     - 36
+     - 37
+     - ``u_mshr.x_alloc[1]`` to ``u_mshr.fx_nack_join_tx[0]``, -43.7 ps
+   * - Snoop interface to the MSHR
+     - 14
+     - 16
+     - ``u_snoop_if.s1_mshr_addr[27]`` to ``u_mshr.s3_match[11]``, -30.6 ps
+   * - Core interface to the MSHR
+     - 6
+     - 6
+     - ``u_core_if.req_mshr_addr[13]`` to ``u_mshr.q2_hit_fill[0]``, -33.1 ps
+   * - MSHR to the L2 interface
+     - 3
+     - 4
+     - ``u_mshr.i2_hot[20]`` to ``u_l2_if.out_data_q[22]``, -22.3 ps
+   * - Resolver to the MSHR and within it
+     - 5
+     - 6
+     - ``u_resolver.state[1]`` to ``u_mshr.x_local[1]``, -52.5 ps
+   * - Within the registers
+     - 5
+     - 5
+     - ``u_regs.commit_event[0]`` to ``u_regs.count[4][0]``, -9.0 ps
+   * - L2 input
+     - 0
+     - 1
+     - ``l2_req_ready`` to ``u_l2_if.out_data_q[39]``, -5.7 ps (revision)
+
+No macro read, snoop port, core port, clock gate enable or scan shift path
+failed, and hold was met (+7.5 ps at FF). Power at 1066.7 MHz was 74.1 mW on
+the base and 74.3 mW on the revision, and the static drop 2.84% on VDD and
+2.48% on VSS, at bank 1's macros (``u_bank1.u_way3.u_macro``).
+
+Closing the paths
+-----------------
+
+Every failing class is register to register inside the block, and the worst
+lies 66 ps short, about 7.7% of the path's 862.4 ps. Synthesis had timed the
+design at 1.071 ns, so its netlist has the sizes and Vt of the slower clock
+(2.3% SLVT). Release 1.3 therefore starts from a synthesis at 0.9375 ns, and
+the flow's repair, which already swaps Vt and sizes, works to the new period
+from placement on. Floorplan, regions and RTL are left as release 1.2 has
+them unless a path is still short at global routing. The base's repair
+stages read the revision's constraints (snoop at 55%), so that every snoop
+path keeps at least +20 ps at the tree stage and at global routing, and the
+base keeps at least +10 ps on every path at sign-off, since the revision's
+rerouting took 5.5 ps from release 1.2's worst path. The revision's repair
+may size and buffer any failing endpoint (``ECO_REPAIR_SCOPE=failing``)
+within its 4% of instances, with registers, macros and the clock network
+held.
+
+Power grid at 1066.7 MHz
+------------------------
+
+Power rises with the clock and the drop with it. The trial's drop, 2.84%,
+raised by 3% for the power that Vt swaps may add, is 2.93%, over the 2.9%
+that leaves room below the 3% limit, so the grid is strengthened before the
+first build. The worst drop lies at the macros, where each draws about 6 mA
+(1.2 mW and the power of its view) through single V5 and V6 cuts in the
+stacks of its own M5 straps. Laid at 0.75 um instead of 1.0 um, the straps
+give each macro eight stacks a net in place of six and still leave one
+signal track between them. On release 1.2's placement and the trial's
+power, OpenROAD's static analysis gives 2.52% with the closer straps, 2.33%
+at 0.6 um and 2.20% at 0.5 um, where M5 would be closed to signals over the
+macros. The bump sites, the core grid and M8 and M9 are unchanged. Power at
+sign-off is held to 76.5 mW.
+
+Hold at the port registers
+--------------------------
+
+Hold does not depend on the period, so the port registers keep release
+1.2's arithmetic. Their leaves are held 20 ps ahead of the mean register
+arrival, within the 46.9 ps port skew limit, so that a zero minimum input
+delay needs less hold delay. A port register that has no other within the
+leaf reach of 28 um joins the free-running flops instead (``CTS_PORT_MIN``),
+because a leaf with one load runs about 29 ps early even at BUFx2. The
+routed repair keeps 5 ps of hold margin. The hold correlation check compares
+the flow's extraction with sign-off endpoint by endpoint at FF, and fails
+where the flow reads more hold slack than the margin at an endpoint whose
+extracted slack lies within 10 ps of that margin, because the repair stops
+there and a larger gap would take the endpoint below zero at sign-off.
+
+Clock tree at 1066.7 MHz
+------------------------
+
+The tree keeps release 1.2's structure, built on the new placement. Two
+causes of release 1.2's spread are removed. The MSHR line gates, ICGx5 with
+16 flops each, ran late because the balancing had no larger gate, so
+ICGx6p67DC and ICGx8DC are added to the gate sizes. The single port
+registers described above no longer get leaves of their own. The targets
+stand: mean register arrival at most 450 ps at SS, gates within 150 ps of
+their flops, at most 1,500 tree buffers, clock slew at most 60 ps, register
+arrival spread at most 50 ps, and at most 1,600 hold cells, 700 of them fed
+by a port.
+
+Mesh reset minimum
+------------------
+
+``rst_mesh_n`` is asynchronous at the pin and is sampled as data by the two
+flops of ``u_rst_mesh``, so the mesh domain stays in reset for a whole number
+of ``clk_mesh`` cycles. The synchronized reset falls one to two mesh periods
+after the pin falls and rises one to two mesh periods after the pin rises, so
+it is low for at least the pin's low time less one mesh period. Every mesh
+register loads its reset value at a single edge, because the clock gates of
+the directory rows and of the MSHR entries are enabled during reset, and the
+registers without a reset hold only data and pin samples that reset valid or
+ready bits qualify. The mesh domain alone therefore needs one mesh period.
+
+The fabric side learns of the reset from ``u_cdc.u_mesh_reset_sync``, which
+samples the synchronized mesh reset, not the pin, in two ``clk_fabric``
+stages that have no reset. Its first stage samples the reset low with
+certainty only if the reset lasts longer than one fabric period, whatever the
+phase between the clocks.
+
+The handshake sets the minimum. The fabric side withdraws a waiting request
+only once ``mesh_in_reset`` is high, and a read may still raise ``req`` at
+the edge where ``mesh_in_reset`` rises. ``req`` therefore falls at most three
+fabric periods after the synchronized reset falls, one until the first clean
+sample, one for the second stage and one for the register that abandons the
+access. The first stage of ``u_cdc.u_req_sync`` has no reset, so it must
+sample ``req`` low by the last mesh edge in reset. Otherwise the mesh side
+carries out the abandoned access after the reset, and a write then changes a
+register although its access ended with ERROR. That sampling edge and the last
+reset edge are both mesh edges, so the synchronized reset must last longer
+than three fabric periods. The acknowledge adds nothing, because ``ack`` is
+cleared at the first reset edge and the fabric side raises no new request
+until ``mesh_in_reset`` falls again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - Step
+     - Edges
+     - 933.3 MHz
+     - 1066.7 MHz
+   * - ``u_rst_mesh``, latest fall less earliest rise
+     - 1 ``clk_mesh``
+     - 1.07 ns
+     - 0.94 ns
+   * - First clean sample in ``u_cdc.u_mesh_reset_sync``
+     - up to 1 ``clk_fabric``
+     - 4 ns
+     - 4 ns
+   * - Second stage raises ``mesh_in_reset``
+     - 1 ``clk_fabric``
+     - 4 ns
+     - 4 ns
+   * - The access is abandoned and ``req`` falls
+     - 1 ``clk_fabric``
+     - 4 ns
+     - 4 ns
+   * - ``u_cdc.u_req_sync`` samples ``req`` low by the last mesh edge in reset
+     - none
+     - 0
+     - 0
+   * - Minimum low time of ``rst_mesh_n``
+     - 3 ``clk_fabric`` plus 1 ``clk_mesh``
+     - 13.07 ns
+     - 12.94 ns
+
+The crossing therefore needs 3 ``clk_fabric`` cycles and 1 ``clk_mesh``
+cycle, 13.07 ns at 933.3 MHz and 12.94 ns at 1066.7 MHz, in place of the 8
+``clk_fabric`` cycles (32 ns) stated before. The minimum is restated as 30 ``clk_mesh`` cycles, and 3 ``clk_fabric`` cycles
+plus 1 ``clk_mesh`` cycle, whichever is longer (*Flurries-CDU interface*,
+section Resets). At both clocks the 30 mesh cycles are the longer part,
+32.14 ns at 933.3 MHz and 28.13 ns at 1066.7 MHz, and the testbench's mesh
+resets of 30 cycles and more meet it at both.
+
 Verification
 ============
 
