@@ -242,18 +242,29 @@ foreach iterm [$root_net getITerms] {
     }
     lappend free [list {*}[iterm_location $iterm] $iterm]
 }
+# A port register group smaller than CTS_PORT_MIN joins the free-running flops, because a leaf with so few loads runs early even at the smallest size.
+set port_minimum [expr {[info exists ::env(CTS_PORT_MIN)] ? $::env(CTS_PORT_MIN) : 1}]
+set port_groups {}
+foreach group [bisect $early $::env(CTS_PORT_GROUP) $::env(CTS_LEAF_REACH)] {
+    if {[llength $group] < $port_minimum} {
+        lappend free {*}$group
+    } else {
+        lappend port_groups $group
+    }
+}
 set leaf_master $::env(CTS_LEAF_BUFFER)
 set leaves {}
 set index 0
 set port_leaves {}
-foreach group [concat [bisect $free $::env(CTS_LEAF_GROUP) $::env(CTS_LEAF_REACH)] [bisect $early $::env(CTS_PORT_GROUP) $::env(CTS_LEAF_REACH)]] {
+set free_groups [bisect $free $::env(CTS_LEAF_GROUP) $::env(CTS_LEAF_REACH)]
+foreach group [concat $free_groups $port_groups] {
     set net [add_clock_buffer clock_leaf_$index $leaf_master {*}[centre_of $group] $root_net]
     foreach item $group {
         set iterm [lindex $item 2]
         $iterm disconnect
         $iterm connect $net
     }
-    if {[dict exists $port_registers [[[lindex $group 0 2] getInst] getName]]} {
+    if {$index >= [llength $free_groups]} {
         dict set port_leaves clock_leaf_$index 1
         [$block findInst clock_leaf_$index] swapMaster [$db findMaster $::env(CTS_PORT_BUFFER)]
     }
