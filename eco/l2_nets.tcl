@@ -105,6 +105,31 @@ proc hold_all_but_changed {} {
     return $held
 }
 
+# For a repair of every failing endpoint, only registers, macros and the clock network are held.
+proc hold_clock_network {} {
+    set held {}
+    foreach inst [clock_cells] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {([[$inst getMaster] isSequential] || [$inst isBlock]) && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "[llength $held] registers, macros, clock cells and clock nets held"
+    return $held
+}
+
 proc release_held {held} {
     foreach object $held {
         $object setDoNotTouch 0

@@ -12,10 +12,14 @@ estimate_parasitics -global_routing
 puts "before repair"
 report_corners
 
-# repair of the L2 connections alone
+# repair of the L2 connections alone, or of every failing endpoint (ECO_REPAIR_SCOPE=failing)
 # Cells may be sized up, swapped in Vt or buffered on these nets only. Pin swaps and cloning would change the netlist beyond buffers, sizing down would rewire nets that meet timing, and the last steps of setup repair may touch the clock tree, so they are left out.
 set unrepaired [placements]
-set held [hold_all_but_changed]
+if {[info exists ::env(ECO_REPAIR_SCOPE)] && $::env(ECO_REPAIR_SCOPE) eq "failing"} {
+    set held [hold_clock_network]
+} else {
+    set held [hold_all_but_changed]
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_size_down -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
