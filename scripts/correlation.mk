@@ -15,12 +15,15 @@ LAYOUT_FOLDER ?= build/r12
 SIGNOFF_FOLDER ?= build/signoff/cdu_r12
 CORRELATION_SDC ?= constraints/cdu_func.sdc
 CORRELATION_SLACK_LIMIT ?= 50
+# The routed repair's hold margin, held against the gaps where that repair may have stopped (none: reported only).
+CORRELATION_MARGIN ?= none
+CORRELATION_WINDOW ?= 10
 CORRELATION_TIMEOUT ?= timeout 1800
 CORRELATION = $(LAYOUT_FOLDER)/hold_correlation
 SIGNOFF_HOLD = $(SIGNOFF_FOLDER)/timing/func/FF/sta.tsv
 
 correlation_run = IN=$(LAYOUT_FOLDER)/final.odb SPEF=$(LAYOUT_FOLDER)/final.spef SDC=$(CORRELATION_SDC) \
-    SIGNOFF=$(1) SLACK_LIMIT=$(CORRELATION_SLACK_LIMIT) OUT_DIR=$(2) \
+    SIGNOFF=$(1) SLACK_LIMIT=$(CORRELATION_SLACK_LIMIT) MARGIN=$(or $(4),$(CORRELATION_MARGIN)) WINDOW=$(or $(5),$(CORRELATION_WINDOW)) OUT_DIR=$(2) \
     $(CORRELATION_TIMEOUT) env $(LAYOUT) scripts/hold_correlation.tcl > $(3) 2>&1
 
 .PHONY: hold-correlation hold-correlation-selftest
@@ -54,4 +57,11 @@ hold-correlation-selftest:
 	        echo "FAIL: $$name was not rejected for its cause, see $$log"; failed=1; \
 	    fi; \
 	done; \
+	log=$(CORRELATION)/selftest/margin.txt; mkdir -p $(CORRELATION)/selftest/margin; \
+	$(call correlation_run,$(SIGNOFF_HOLD),$(CORRELATION)/selftest/margin,$$log,-100,200); \
+	if [ "$$(tail -n 1 $$log)" != passed ] && grep -q -E "^FAIL: .*over the routed margin" $$log; then \
+	    echo "margin: failed as expected"; \
+	else \
+	    echo "FAIL: a margin below every gap was not rejected, see $$log"; failed=1; \
+	fi; \
 	test $$failed = 0

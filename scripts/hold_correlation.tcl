@@ -4,6 +4,7 @@ foreach name {IN SPEF SDC SIGNOFF} {
     require_env $name
 }
 require_env SLACK_LIMIT value
+require_env MARGIN value
 require_env OUT_DIR output
 
 # sign-off hold slacks, ns to ps
@@ -151,6 +152,37 @@ foreach source {placement extracted} {
     foreach entry $worst($source) {
         lassign $entry gap endpoint
         report "%+7.1f  sign-off %6.1f  %s" $gap [dict get $signoff $endpoint] $endpoint
+    }
+}
+
+# the routed repair's margin against the gap where that repair may have stopped
+# Repair raises an endpoint's hold slack to its margin and no further, so a gap larger than the margin can take such an endpoint below zero at sign-off. Endpoints whose extracted slack lies more than WINDOW above the margin were left with room of their own.
+if {$::env(MARGIN) eq "none"} {
+    report "\nno routed margin given: the gaps are reported and not held against one"
+    report ""
+    finish
+}
+require_env WINDOW value
+set margin $::env(MARGIN)
+set reach [expr {$margin + $::env(WINDOW)}]
+set near {}
+foreach entry $gaps(extracted) {
+    lassign $entry gap endpoint
+    if {[dict get $extracted $endpoint] < $reach} {
+        lappend near $entry
+    }
+}
+report "\nendpoints with extracted hold slack below %.1f ps: %d" $reach [llength $near]
+if {[llength $near]} {
+    set near [lsort -real -decreasing -index 0 $near]
+    lassign [lindex $near 0] largest endpoint
+    report "largest gap among them %+.1f ps at %s, routed margin %.1f ps" $largest $endpoint $margin
+    foreach entry $near {
+        lassign $entry gap endpoint
+        if {$gap > $margin} {
+            fail "the flow reads %.1f ps more hold slack than sign-off at %s, over the routed margin of %.1f ps" \
+                $gap $endpoint $margin
+        }
     }
 }
 report ""
