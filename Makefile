@@ -310,27 +310,43 @@ checks-r12:
 	    hold-correlation || status=1; \
 	exit $$status
 
-# Release 1.2 signs off the base laid out again from the fixed netlist and its floorplan revision, RELEASE=1.1 the two
-# fixed revisions and RELEASE=1.0 the base and the floorplan revision as they were released.
-# Every layout is built first, then the configurations are signed off one after the other. SIGNOFF_FLAGS=--record records the figures.
-RELEASE ?= 1.2
+# Release 1.3 signs off its base and revision at 1066.7 MHz and at 933.3 MHz, RELEASE=1.2 the base laid out again from
+# the fixed netlist and its floorplan revision, RELEASE=1.1 the two fixed revisions and RELEASE=1.0 the base and the
+# floorplan revision as they were released.
+# Every layout is built first, then the configurations are signed off one after the other. Checks that read a layout
+# alone run beside the sign-offs, and those that read a sign-off after them. SIGNOFF_FLAGS=--record records the figures.
+RELEASE ?= 1.3
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS_1.0 := $(TOP) $(TOP)_eco
 SIGNOFF_CONFIGS_1.1 := $(TOP)_fix $(TOP)_eco_fix
 SIGNOFF_CONFIGS_1.2 := $(TOP)_r12 $(TOP)_eco_r12
+SIGNOFF_CONFIGS_1.3 := $(GRADE_CONFIGS)
 SIGNOFF_LAYOUTS_1.0 := $(FLOW)/final.gds eco handoff-base handoff-eco
 SIGNOFF_LAYOUTS_1.1 := $(FLOW)/final.gds eco fix fix-synth handoff-fix handoff-eco_fix
 SIGNOFF_LAYOUTS_1.2 := $(R12)/final.gds eco-r12 fix-synth handoff-r12 handoff-eco_r12
+SIGNOFF_LAYOUTS_1.3 := $(R12)/final.def $(GRADE_BASE)/final.gds eco-grade grade-synth handoff-r13 handoff-eco_r13
+SIGNOFF_LAYOUT_CHECKS_1.3 := $(addprefix layout-checks-,$(GRADE_CONFIGS))
 SIGNOFF_CHECKS_1.0 := checks checks-eco
 SIGNOFF_CHECKS_1.1 := checks-fix checks-eco-fix
 SIGNOFF_CHECKS_1.2 := checks-r12 checks-eco-r12
+SIGNOFF_CHECKS_1.3 := $(addprefix signoff-checks-,$(GRADE_CONFIGS))
 
 signoff: $(SIGNOFF_LAYOUTS_$(RELEASE))
 	@test -n "$(SIGNOFF_CONFIGS_$(RELEASE))" || { echo "no release $(RELEASE)"; exit 1; }
 	status=0; \
+	if [ -n "$(SIGNOFF_LAYOUT_CHECKS_$(RELEASE))" ]; then \
+	    mkdir -p build/checks_$(RELEASE); \
+	    ( $(MAKE) --no-print-directory -k $(SIGNOFF_LAYOUT_CHECKS_$(RELEASE)) > build/checks_$(RELEASE)/layout.log 2>&1; \
+	      echo $$? > build/checks_$(RELEASE)/layout.status ) & \
+	fi; \
 	for config in $(SIGNOFF_CONFIGS_$(RELEASE)); do \
 	    signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
+	wait; \
+	if [ -n "$(SIGNOFF_LAYOUT_CHECKS_$(RELEASE))" ]; then \
+	    cat build/checks_$(RELEASE)/layout.log; \
+	    test "$$(cat build/checks_$(RELEASE)/layout.status 2>/dev/null)" = 0 || { echo "FAIL: layout checks, see build/checks_$(RELEASE)/layout.log"; status=1; }; \
+	fi; \
 	for checks in $(SIGNOFF_CHECKS_$(RELEASE)); do \
 	    $(MAKE) --no-print-directory -k $$checks || status=1; \
 	done; \
