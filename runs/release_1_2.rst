@@ -425,7 +425,7 @@ status 0. Both runs read the figures below.
    * - Power (mW)
      - 66.81
      - 66.77
-     - n/a
+     - 66.93
      - 66.90
    * - IR drop VDD / VSS (%)
      - 2.58 / 2.25
@@ -450,8 +450,10 @@ status 0. Both runs read the figures below.
 
 The revision's worst path is the base's, ``u_bank1.last_way[0]`` to
 ``u_resolver.note_count[9]`` across the strip, and its worst L2 path,
-``l2_req_ready``, keeps +67.7 ps. Release 1.1's revision power was not
-measured on this machine.
+``l2_req_ready``, keeps +67.7 ps. Release 1.1's revision power, 66.93 mW,
+is the figure that release 1.1's recorded sign-off run (a clean checkout of
+2bace9c) wrote to runs/signoff.csv. It was not measured again for this
+release.
 
 Project checks
 --------------
