@@ -180,6 +180,52 @@ set_io_pin_constraint -pin_names [ports_matching {ahb_* rst_* scan_* strap_core_
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
+# pins of an earlier layout
+# The placer's choice within each region follows the netlist, so a layout that must keep another's pins (PINS_FROM, that layout's DEF) then takes every signal pin's layer and shape from it.
+if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
+    set tech [ord::get_db_tech]
+    set file [open $::env(PINS_FROM)]
+    set section 0
+    set copied {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != $unit} {
+            error "$::env(PINS_FROM) has $units units a micron, the block $unit"
+        }
+        if {[regexp {^PINS } $line]} {
+            set section 1
+            continue
+        }
+        if {!$section} continue
+        if {[regexp {^END PINS} $line]} break
+        if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+            set special [string match {*+ SPECIAL*} $line]
+            continue
+        }
+        if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            continue
+        }
+        if {$special || ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} continue
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $::env(PINS_FROM) is not a port of the block"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus PLACED
+        dict set copied $name 1
+    }
+    close $file
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $copied [$bterm getName]]} {
+            error "port [$bterm getName] has no pin in $::env(PINS_FROM)"
+        }
+    }
+    puts "pins: [dict size $copied] taken from $::env(PINS_FROM)"
+}
+
 # routing layers
 set_routing_layers -signal M2-M7 -clock M2-M7
 
