@@ -121,8 +121,8 @@ timed_env = $(call stage_env,$(1),$(2)) CORNERS="$(CORNERS)"
 # timing repair and routing, $(5) the suffix of its settings and $(6) the SDC of its other stages
 define layout_flow
 # floorplan, scan swap and power grid
-$(1)/2_floorplan.stamp: $(2)/$(TOP).v FORCE
-	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(6)),UTILIZATION=$(UTILIZATION$(5)) ASPECT=$(ASPECT$(5)) OUTLINE=$(OUTLINE$(5))$(if $(FLOORPLAN_SETTINGS$(5)), $(FLOORPLAN_SETTINGS$(5))))
+$(1)/2_floorplan.stamp: $(2)/$(TOP).v $(FLOORPLAN_INPUTS$(5)) FORCE
+	$$(call stamp,$$< $(2)/synchronizers.txt flow/setup.tcl flow/scan_cells.tcl flow/floorplan.tcl $(SDC_FILES) $(filter-out $(SDC_FILES),$(6)) $(FLOORPLAN_INPUTS$(5)),UTILIZATION=$(UTILIZATION$(5)) ASPECT=$(ASPECT$(5)) OUTLINE=$(OUTLINE$(5))$(if $(FLOORPLAN_SETTINGS$(5)), $(FLOORPLAN_SETTINGS$(5))))
 
 $(1)/2_floorplan.odb: $(1)/2_floorplan.stamp
 	$(call stage_env,$(6),$(2)) NETLIST=$(2)/$(TOP).v TOP=$(TOP) UTILIZATION=$(UTILIZATION$(5)) ASPECT=$(ASPECT$(5)) \

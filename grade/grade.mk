@@ -32,17 +32,22 @@ UTILIZATION_GRADE ?= $(UTILIZATION)
 ASPECT_GRADE ?= $(ASPECT)
 OUTLINE_GRADE ?= $(OUTLINE)
 PLACE_DENSITY_GRADE ?= $(PLACE_DENSITY)
-FLOORPLAN_SETTINGS_GRADE ?=
+# The pins are release 1.2's base's, taken from its DEF after the placer.
+FLOORPLAN_SETTINGS_GRADE ?= PINS_FROM=$(R12)/final.def
+FLOORPLAN_INPUTS_GRADE ?= $(R12)/final.def
 # On release 1.2's layout at 1066.7 MHz the worst static drop, 2.84% on VDD, lies at bank 1's macros, each of which draws about 6 mA through single V5 and V6 cuts in the stacks of its own straps. Straps at 0.75 um give each macro eight stacks a net in place of six and leave one signal track between them.
 PDN_SETTINGS_GRADE ?= MACRO_STRAP_PITCH=0.75 MACRO_STRAP_SPACING=0.255 MACRO_STRAP_OFFSET=0.2
 PLACE_SETTINGS_GRADE ?=
 CLOCK_TREE_SCRIPT_GRADE ?= $(CLOCK_TREE_SCRIPT_R12)
-# Release 1.2's tree with two more gate sizes, and port registers without a neighbour within reach on ordinary leaves. On the first build of this base the MSHR line gates (ICGx5, 16 flops each) clocked their flops up to 28 ps after the mean, because the balancing had no larger gate to choose. With larger gates the spread was 54.5 ps, and its early end was six core port registers, each alone on a BUFx2 leaf 29 ps ahead of the mean.
+# Release 1.2's tree with two more gate sizes, gates of at most 12 flops, and port registers without a neighbour within
+# reach on ordinary leaves. On the first builds of this base the MSHR line gates clocked their 16 flops up to 28 ps
+# after the mean at ICGx5, the largest size the balance had, and still up to 39 ps after it at ICGx8DC once the pins
+# were release 1.2's. Six core port registers, each alone on a BUFx2 leaf, ran 29 ps ahead of the mean.
 CTS_SETTINGS_GRADE ?= CTS_TAP_PITCH=21 CTS_TRUNK_REACH=90 CTS_TRUNK_LAYERS=M6-M7 CTS_TRUNK_CLEARANCE=5 CTS_ESTIMATE_LAYER=M3 \
     CTS_TRUNK_BUFFER=BUFx24_ASAP7_75t_SL CTS_TAP_BUFFER=BUFx24_ASAP7_75t_SL CTS_TAP_FANOUT=10 \
     CTS_BRANCH_BUFFER=BUFx16f_ASAP7_75t_L CTS_BRANCH_REACH=60 \
     CTS_LEAF_BUFFER=BUFx6f_ASAP7_75t_L CTS_MACRO_BUFFER=BUFx12f_ASAP7_75t_SL CTS_LEAF_GROUP=16 CTS_LEAF_REACH=28 \
-    CTS_GATE_CELL=ICGx4_ASAP7_75t_L CTS_WRITE_GATE_CELL=ICGx8DC_ASAP7_75t_SL CTS_GATE_GROUP=16 CTS_GATE_REACH=50 \
+    CTS_GATE_CELL=ICGx4_ASAP7_75t_L CTS_WRITE_GATE_CELL=ICGx8DC_ASAP7_75t_SL CTS_GATE_GROUP=12 CTS_GATE_REACH=50 \
     CTS_PORT_BUFFER=BUFx12f_ASAP7_75t_SL CTS_PORT_GROUP=8 CTS_PORT_MIN=2 CTS_PORT_OFFSET=20 CTS_PORT_EXCLUDE="l2_* rst_* scan_*" \
     CTS_BRANCH_SIZES="BUFx4f BUFx6f BUFx12f BUFx16f" CTS_LEAF_SIZES="BUFx4f BUFx6f BUFx12f" \
     CTS_GATE_SIZES="ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC" CTS_PORT_SIZES="BUFx2 BUFx4f BUFx6f BUFx12f" CTS_BALANCE_TOLERANCE=4 \
