@@ -107,7 +107,7 @@ Clocks and resets
    * - Signal
      - At the boundary
    * - ``clk_mesh``
-     - 933.3 MHz, from the mesh clock, in function. 100 MHz in scan shift.
+     - 933.3 MHz (DDR5-5600 bin) or 1066.7 MHz (DDR5-6400 bin), from the mesh clock, in function. 100 MHz in scan shift.
    * - ``clk_fabric``
      - 250 MHz, asynchronous to ``clk_mesh``, in function. 100 MHz in scan shift.
    * - ``rst_mesh_n``
@@ -125,16 +125,19 @@ its minimum length:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 30
+   :widths: 22 40 19 19
 
    * - Reset
      - Minimum low time
-     - At the nominal clocks
+     - 933.3 MHz
+     - 1066.7 MHz
    * - ``rst_mesh_n``
-     - 30 ``clk_mesh`` cycles and 8 ``clk_fabric`` cycles
+     - 30 ``clk_mesh`` cycles, and 3 ``clk_fabric`` cycles plus 1 ``clk_mesh`` cycle, whichever is longer
      - 32.14 ns
+     - 28.13 ns
    * - ``rst_fabric_n``
      - 8 ``clk_fabric`` cycles
+     - 32 ns
      - 32 ns
 
 After ``rst_mesh_n`` rises, the mesh-side readies rise within 4

@@ -816,7 +816,9 @@ design at 1.071 ns, so its netlist has the sizes and Vt of the slower clock
 (2.3% SLVT). Release 1.3 therefore starts from a synthesis at 0.9375 ns, and
 the flow's repair, which already swaps Vt and sizes, works to the new period
 from placement on. Floorplan, regions and RTL are left as release 1.2 has
-them unless a path is still short at global routing. The base's repair
+them unless a path is still short at global routing. The pin placer's choice
+within each region follows the netlist, so the new base takes every signal
+pin's layer and shape from release 1.2's base after it. The base's repair
 stages read the revision's constraints (snoop at 55%), so that every snoop
 path keeps at least +20 ps at the tree stage and at global routing, and the
 base keeps at least +10 ps on every path at sign-off, since the revision's
@@ -862,8 +864,10 @@ Clock tree at 1066.7 MHz
 The tree keeps release 1.2's structure, built on the new placement. Two
 causes of release 1.2's spread are removed. The MSHR line gates, ICGx5 with
 16 flops each, ran late because the balancing had no larger gate, so
-ICGx6p67DC and ICGx8DC are added to the gate sizes. The single port
-registers described above no longer get leaves of their own. The targets
+ICGx6p67DC and ICGx8DC are added to the gate sizes, and a gate takes at most
+12 flops, since with release 1.2's pins even ICGx8DC clocked 16 spread flops
+up to 39 ps after the mean. The single port registers described above no
+longer get leaves of their own. The targets
 stand: mean register arrival at most 450 ps at SS, gates within 150 ps of
 their flops, at most 1,500 tree buffers, clock slew at most 60 ps, register
 arrival spread at most 50 ps, and at most 1,600 hold cells, 700 of them fed
