@@ -838,9 +838,9 @@ first build. The worst drop lies at the macros, where each draws about 6 mA
 stacks of its own M5 straps. Laid at 0.75 um instead of 1.0 um, the straps
 give each macro eight stacks a net in place of six and still leave one
 signal track between them. On release 1.2's placement and the trial's
-power, OpenROAD's static analysis gives 2.52% with the closer straps, 2.33%
-at 0.6 um and 2.20% at 0.5 um, where M5 would be closed to signals over the
-macros. The bump sites, the core grid and M8 and M9 are unchanged. Power at
+power, an exploratory static analysis gave 2.52% with the closer straps,
+2.33% at 0.6 um and 2.20% at 0.5 um, where M5 would be closed to signals
+over the macros (*Runs*, section Release 1.3). The bump sites, the core grid and M8 and M9 are unchanged. Power at
 sign-off is held to 76.5 mW.
 
 Hold at the port registers
