@@ -280,8 +280,11 @@ Fixed configurations
 
 The fixed configurations run a patched copy of the testbench
 (``eco/fix/bench.patch``) on the RTL with the backoff fix. Release 1.1's
-configurations and release 1.2's, which share that RTL, run the same eleven
-runs (``eco/fix/design.json``). Its model holds the
+configurations, release 1.2's and release 1.3's, which share that RTL, run
+the same eleven runs (``eco/fix/design.json``). Release 1.3's 1066.7 MHz
+configurations run them with a mesh period of 0.9375 ns
+(``grade/design.json``, which sign-off passes to the bench as
+``+period_ns``), its 933.3 MHz configurations at 1.071 ns. Its model holds the
 reissue after every nack to the draw exactly. The request must not be at the
 pins before cycle X+3+d, and in every later cycle until it is, ``l2_req_valid``
 must be high for another request, accepted or held by ``l2_req_ready`` low.
