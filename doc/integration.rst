@@ -187,52 +187,79 @@ adds to it.
 Hand-off views
 ==============
 
-Release 1.2 delivers two revisions, the frozen floorplan (``r12``) and the
-floorplan revision with the L2 bus on the eastern quarter (``eco_r12``), both
-placed and routed again on a new clock tree from release 1.1's netlist. Their
-views replace those of release 1.1 (``fix`` and ``eco_fix``) and release 1.0
-(``base`` and ``eco``), which stay buildable for reference. Pins, outline and
-function are release 1.1's. Release 1.1's backoff exponent differs from
-release 1.0's: at BACKOFF INIT 0 and MAX 15, the nack after the retry count
-has saturated draws its delay below 2^14 cycles, as section Nacks and backoff
-of *Flurries-CDU interface* gives, where release 1.0 drew it below 2^15.
+Release 1.3 delivers two revisions for both bins, the frozen floorplan
+(``r13``) and the floorplan revision with the L2 bus on the eastern quarter
+(``eco_r13``), closed at 1066.7 MHz and signed off at 1066.7 MHz and at
+933.3 MHz. Their views replace those of release 1.2 (``r12`` and
+``eco_r12``) in both bins, and those of releases 1.1 and 1.0, which stay
+buildable for reference. Pins, outline and function are release 1.2's (and
+so release 1.1's). Release 1.1's backoff exponent differs from release
+1.0's: at BACKOFF INIT 0 and MAX 15, the nack after the retry count has
+saturated draws its delay below 2^14 cycles, as section Nacks and backoff of
+*Flurries-CDU interface* gives, where release 1.0 drew it below 2^15.
 
-For the top level, release 1.2 changes the clock latency, the timing models
-and the port registers' clock offsets. The mean clock arrival at the
-registers, from the ``clk_mesh`` pin:
+For the top level, release 1.3 changes the timing models, the clock latency
+only slightly, and the minimum of ``rst_mesh_n`` (section `Clocks and
+resets`_). The mean clock arrival at the registers, from the ``clk_mesh``
+pin:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Release 1.1 (``fix``)
      - Release 1.2 (``r12``)
+     - Release 1.3 (``r13``)
    * - SS
-     - 649.8 ps
      - 302.5 ps
+     - 302.2 ps
    * - TT
-     - 472.4 ps
      - 238.4 ps
+     - 238.1 ps
    * - FF
-     - 369.9 ps
      - 204.8 ps
+     - 204.6 ps
 
-The figures come from ``make checks-r12``'s clock tree report without
-derates, on each base with its hand-off parasitics. The revision ``eco_r12``
-keeps the base's tree, which its sign-off holds frozen.
+The figures come from the project's clock tree report without derates
+(``make layout-checks-cdu_6400``), on each base with its hand-off
+parasitics. The revision ``eco_r13`` keeps the base's tree, which its
+sign-off holds frozen.
 
-The snoop and core input registers are clocked up to 25 ps ahead of the
-mean at SS, within the port skew limit of 5% of the period, and the SDC's
-port budgets still count from the mean arrival. The macros' clock pins are
-not ports, so nothing else changes at the boundary.
+The block's power on the workload and its static drop, from sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision and clock
+     - Power
+     - Drop on VDD / VSS
+   * - ``r13`` at 1066.7 MHz
+     - 74.95 mW
+     - 2.52% / 2.20%
+   * - ``eco_r13`` at 1066.7 MHz
+     - 75.09 mW
+     - 2.52% / 2.20%
+   * - ``r13`` at 933.3 MHz
+     - 67.49 mW
+     - 2.29% / 2.00%
+   * - ``eco_r13`` at 933.3 MHz
+     - 67.62 mW
+     - 2.29% / 2.00%
+
+The snoop and core input registers are clocked up to about 20 ps ahead of
+the mean at SS, within the port skew limit of 5% of the period (46.9 ps at
+1066.7 MHz), and the SDC's port budgets still count from the mean arrival.
+The macros' clock pins are not ports, so nothing else changes at the
+boundary.
 
 Each revision has its own set of views, written from its own routed database
-under ``build/handoff/r12``, ``build/handoff/eco_r12``, ``build/handoff/fix``,
-``build/handoff/eco_fix``, ``build/handoff/base`` and ``build/handoff/eco``.
-``make handoff`` builds all six, and ``make handoff-r12`` or ``make
-handoff-eco_r12`` builds one. The
-views of one revision must be used together, because the pins and the port
-budgets of the floorplan revisions differ.
+under ``build/handoff/r13`` and ``build/handoff/eco_r13``, and, for earlier
+releases, ``r12``, ``eco_r12``, ``fix``, ``eco_fix``, ``base`` and ``eco``.
+``make handoff`` builds all eight, and ``make handoff-r13`` or ``make
+handoff-eco_r13`` builds one. The views of one revision must be used
+together, because the pins and the port budgets of the floorplan revisions
+differ. Release 1.3's views carry the functional SDC at both clocks:
+``cdu_func.sdc`` at 1066.7 MHz and ``cdu_func_933.sdc`` at 933.3 MHz. The
+Liberty models do not depend on the period.
 
 .. list-table::
    :header-rows: 1
@@ -260,8 +287,8 @@ budgets of the floorplan revisions differ.
      - ``cdu_slow.spef``, ``cdu_fast.spef``
      - Parasitics extracted from the final layout, for the slow and the fast corner.
    * - SDC
-     - ``cdu_func.sdc``, ``cdu_shift.sdc``
-     - The block's constraints for function and for scan shift, with the port budgets counted from the layout's mean clock arrival.
+     - ``cdu_func.sdc``, ``cdu_shift.sdc``, and for release 1.3 ``cdu_func_933.sdc``
+     - The block's constraints for function and for scan shift, with the port budgets counted from the layout's mean clock arrival. Release 1.3's ``cdu_func.sdc`` is at 1066.7 MHz and ``cdu_func_933.sdc`` at 933.3 MHz.
    * - Timing report
      - ``cdu_slow.rpt``, ``cdu_fast.rpt``
      - Worst setup and hold slack and total negative slack in function, the ten worst endpoints and the worst path of each path group.
@@ -275,8 +302,10 @@ of the clock port would otherwise be counted into every arc.
 
 The two floorplans have the same function within a release, the same
 outline, clock tree and pins other than ``l2_*``, and the same scan shift
-constraints. They differ as follows, for ``r12`` and ``eco_r12`` and for
-``fix`` and ``eco_fix`` as for ``base`` and ``eco``.
+constraints. They differ as follows, for ``r13`` and ``eco_r13``, ``r12``
+and ``eco_r12`` and ``fix`` and ``eco_fix`` as for ``base`` and ``eco``. At
+1066.7 MHz the snoop budgets are 421.9 ps outside and 515.6 ps inside the
+block in the frozen floorplan, and 515.6 ps and 421.9 ps in the revision.
 
 .. list-table::
    :header-rows: 1
@@ -289,17 +318,17 @@ constraints. They differ as follows, for ``r12`` and ``eco_r12`` and for
      - Western quarter of the south edge
      - Eastern quarter of the south edge, in the same order
    * - Snoop budget outside the block
-     - 45% of the mesh period (482 ps)
-     - 55% of the mesh period (589 ps)
+     - 45% of the mesh period (482 ps at 933.3 MHz)
+     - 55% of the mesh period (589 ps at 933.3 MHz)
    * - Snoop budget inside the block
-     - 589 ps
-     - 482 ps
+     - 589 ps at 933.3 MHz
+     - 482 ps at 933.3 MHz
    * - Functional SDC
-     - ``constraints/cdu_func.sdc``
-     - ``constraints/cdu_eco_func.sdc``
+     - ``constraints/cdu_func.sdc`` (release 1.3 at 1066.7 MHz: ``constraints/cdu_6400_func.sdc``)
+     - ``constraints/cdu_eco_func.sdc`` (release 1.3 at 1066.7 MHz: ``constraints/cdu_eco_6400_func.sdc``)
    * - Layout
-     - Routed at RTL freeze, with four cells of the fix added (release 1.2: routed again on the new tree)
-     - The frozen layout with buffers added on the L2 nets, and the same four cells (release 1.2: the same ECO on release 1.2's base)
+     - Routed at RTL freeze, with four cells of the fix added (release 1.2: routed again on the new tree; release 1.3: synthesized at 0.9375 ns and routed again with release 1.2's pins)
+     - The frozen layout with buffers added on the L2 nets, and the same four cells (releases 1.2 and 1.3: the same ECO on the release's base)
 
 The snoop budgets apply to ``snp0_*`` and ``snp1_*`` inputs and responses
 alike. The L2, core and AHB-Lite budgets are the same in both revisions.

@@ -198,8 +198,44 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 8,694
      - :doc:`release_1_2`
+   * - Release 1.3, trial of release 1.2's base and revision at 0.9375 ns
+     - sign-off's timing, power and IR drop
+     - -66.3 / -71.8
+     - -4,468 / -5,699
+     - +7.5 / +8.3
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release_1_3`
+   * - Release 1.3, builds A to F of the base at 0.9375 ns
+     - routed, sign-off's slack (power and IR drop on B and D)
+     - +14.5 to +22.8
+     - 0
+     - +7.7 to +14.3
+     - 11 to 30
+     - n/a
+     - n/a
+     - :doc:`release_1_3`
+   * - Release 1.3, base at 1066.7 and 933.3 MHz (``cdu_6400``, ``cdu_5600``), commit 27e2d7c
+     - whole sign-off
+     - +14.5 / +148.0
+     - 0
+     - +14.3
+     - 11
+     - 0
+     - 8,792
+     - :doc:`release_1_3`
+   * - Release 1.3, revision at 1066.7 and 933.3 MHz (``cdu_eco_6400``, ``cdu_eco_5600``), commit 27e2d7c
+     - whole sign-off
+     - +7.4 / +90.9
+     - 0
+     - +14.0
+     - 0 in its bands
+     - 0
+     - 8,854
+     - :doc:`release_1_3`
 
-The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision and the releases are sign-off's; the others are the
+The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision, the releases and release 1.3's builds are sign-off's; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
 buffers; sign-off's cell area leaves out fill, decap and taps. The overflow of release 1.1's rows is that of the fix's incremental global route, and that of release 1.2's revision the edges of its own global route.
 

@@ -17,6 +17,42 @@ cdu,setup_slack_ns,0.068256
 cdu,synth_cells,50830
 cdu,timed_endpoints,39764
 cdu,wire_length_um,597108
+cdu_5600,bench_cycles,4000
+cdu_5600,bench_marks_per_cycle,2
+cdu_5600,bench_outstanding_misses_peak,52
+cdu_5600,bench_snoop_latency_max_cycles,5
+cdu_5600,bench_snoop_lookups_per_cycle,2
+cdu_5600,cell_area_um2,8791.68
+cdu_5600,core_area_um2,18175.5
+cdu_5600,die_area_um2,19020.7
+cdu_5600,excepted_endpoints,240
+cdu_5600,exceptions,10
+cdu_5600,hold_slack_ns,0.014337
+cdu_5600,max_delays_ns,15.071
+cdu_5600,period_ns,1.071
+cdu_5600,power_mw,67.4921
+cdu_5600,setup_slack_ns,0.148039
+cdu_5600,synth_cells,51326
+cdu_5600,timed_endpoints,40516
+cdu_5600,wire_length_um,575190
+cdu_6400,bench_cycles,4000
+cdu_6400,bench_marks_per_cycle,2
+cdu_6400,bench_outstanding_misses_peak,52
+cdu_6400,bench_snoop_latency_max_cycles,5
+cdu_6400,bench_snoop_lookups_per_cycle,2
+cdu_6400,cell_area_um2,8791.68
+cdu_6400,core_area_um2,18175.5
+cdu_6400,die_area_um2,19020.7
+cdu_6400,excepted_endpoints,240
+cdu_6400,exceptions,10
+cdu_6400,hold_slack_ns,0.014337
+cdu_6400,max_delays_ns,14.9375
+cdu_6400,period_ns,0.9375
+cdu_6400,power_mw,74.9466
+cdu_6400,setup_slack_ns,0.014539
+cdu_6400,synth_cells,51326
+cdu_6400,timed_endpoints,40516
+cdu_6400,wire_length_um,575190
 cdu_eco,bench_cycles,4000
 cdu_eco,bench_marks_per_cycle,2
 cdu_eco,bench_outstanding_misses_peak,52
@@ -35,6 +71,42 @@ cdu_eco,setup_slack_ns,0.018077
 cdu_eco,synth_cells,50830
 cdu_eco,timed_endpoints,39764
 cdu_eco,wire_length_um,607124
+cdu_eco_5600,bench_cycles,4000
+cdu_eco_5600,bench_marks_per_cycle,2
+cdu_eco_5600,bench_outstanding_misses_peak,52
+cdu_eco_5600,bench_snoop_latency_max_cycles,5
+cdu_eco_5600,bench_snoop_lookups_per_cycle,2
+cdu_eco_5600,cell_area_um2,8853.89
+cdu_eco_5600,core_area_um2,18175.5
+cdu_eco_5600,die_area_um2,19020.7
+cdu_eco_5600,excepted_endpoints,240
+cdu_eco_5600,exceptions,10
+cdu_eco_5600,hold_slack_ns,0.013994
+cdu_eco_5600,max_delays_ns,15.071
+cdu_eco_5600,period_ns,1.071
+cdu_eco_5600,power_mw,67.6175
+cdu_eco_5600,setup_slack_ns,0.090907
+cdu_eco_5600,synth_cells,51326
+cdu_eco_5600,timed_endpoints,40516
+cdu_eco_5600,wire_length_um,584009
+cdu_eco_6400,bench_cycles,4000
+cdu_eco_6400,bench_marks_per_cycle,2
+cdu_eco_6400,bench_outstanding_misses_peak,52
+cdu_eco_6400,bench_snoop_latency_max_cycles,5
+cdu_eco_6400,bench_snoop_lookups_per_cycle,2
+cdu_eco_6400,cell_area_um2,8853.89
+cdu_eco_6400,core_area_um2,18175.5
+cdu_eco_6400,die_area_um2,19020.7
+cdu_eco_6400,excepted_endpoints,240
+cdu_eco_6400,exceptions,10
+cdu_eco_6400,hold_slack_ns,0.013994
+cdu_eco_6400,max_delays_ns,14.9375
+cdu_eco_6400,period_ns,0.9375
+cdu_eco_6400,power_mw,75.0903
+cdu_eco_6400,setup_slack_ns,0.007399
+cdu_eco_6400,synth_cells,51326
+cdu_eco_6400,timed_endpoints,40516
+cdu_eco_6400,wire_length_um,584009
 cdu_eco_fix,bench_cycles,4000
 cdu_eco_fix,bench_marks_per_cycle,2
 cdu_eco_fix,bench_outstanding_misses_peak,52
