@@ -11,8 +11,9 @@ the same ECO on it. Releases 1.0 to 1.2 stay buildable and signed off with
 ``make signoff RELEASE=1.0``, ``1.1`` and ``1.2``. Their layouts are
 unchanged: after the make template, the power grid script, the floorplan
 script, the clock tree script and the ECO scripts took settings of their own,
-``build/flow``, ``build/eco``, ``build/r12`` and ``build/eco_r12`` were built
-again with the same DEFs (sha256 efb30cae..., a77b03c7..., 001c3be9... and
+``build/flow``, ``build/eco``, ``build/fix/base``, ``build/fix/eco``,
+``build/r12`` and ``build/eco_r12`` were built again with the same DEFs
+(sha256 efb30cae..., a77b03c7..., bcded629..., 667ef190..., 001c3be9... and
 7eb415da...), and the clean run of release 1.3 built ``build/r12`` to the
 same DEF as well.
 
