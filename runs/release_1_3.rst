@@ -95,6 +95,43 @@ macro straps at 0.75 um, 2.33% at 0.6 um and 2.20% at 0.5 um. The 0.75 um
 pitch was taken, because it still leaves a signal track on M5 between the
 straps over the macros. Sign-off measured 2.52% on build B.
 
+Plan against the measured figures
+---------------------------------
+
+The plan is *Flurries-CDU specification*, section Speed grade at 1066.7 MHz.
+Its figures beside what the released layouts measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Measured (release 1.3)
+   * - Register-to-register paths
+     - closed by a synthesis at 0.9375 ns and the flow's repair, no floorplan or RTL change; worst trial class bank 1 to the resolver at -66.3 ps
+     - +14.5 ps on the base, worst path still bank 1 to the resolver; no floorplan or RTL change
+   * - Snoop paths of the base at 55%
+     - at least +20 ps at the tree stage and at global route
+     - +70.3 and +34.5 ps
+   * - Static drop on VDD
+     - 2.52% with macro straps at 0.75 um, on release 1.2's placement and the trial's power
+     - 2.52% at 1066.7 MHz, 2.29% at 933.3 MHz
+   * - Power at 1066.7 MHz
+     - at most 76.5 mW; 74.3 mW scaled from release 1.2
+     - 74.95 mW, 75.09 mW on the revision
+   * - Port registers' leaves
+     - 20 ps ahead of the mean, within the 46.9 ps port skew limit
+     - snoop and core input registers up to 18.8 ps ahead at SS; port skew 17.3 ps
+   * - Routed hold margin against the flow's gap
+     - 5 ps, held where the repair stops
+     - largest gap there +0.3 ps
+   * - Register arrival spread, SS
+     - at most 50 ps, after the larger gates and the single port registers
+     - 44.5 ps (needed gates of at most 12 flops as well)
+   * - Mesh reset minimum
+     - 30 mesh cycles, and 3 fabric cycles plus 1 mesh cycle
+     - the bench's reset cases passed at 0.9375 ns in the 6400 sign-offs
+
 Builds that decided
 -------------------
 
