@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review, and S1 to S5 from a second reading
 of the plan. M1 to M4 are counterexamples of the protocol and pipeline
-models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, E1 to E3 from a review of the floorplan revision, C1 to C5 from a review of release 1.2's clock tree plan, and S1 to S5 from a review of the 1066.7 MHz speed grade. The
+models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, E1 to E3 from a review of the floorplan revision, C1 to C5 from a review of release 1.2's clock tree plan, and G1 to G5 from a review of the 1066.7 MHz speed grade. The
 plan or the design was fixed for each finding, and the table gives the test
 or run that covers each fix. Bench runs and case names are those of the top-level
 testbench, and the protocol and pipeline models are described in
@@ -176,27 +176,27 @@ testbench, and the protocol and pipeline models are described in
      - medium
      - Each gate with more than 16 flops is cloned in the layout by flop group, each clone at its group's centre with the gate's inputs, so a line gate becomes three gates of about 13 flops.
      - The gate-to-register delay of every gate and clone at SS (``make checks-r12``), and sign-off's equivalence on the final netlist.
-   * - S1
+   * - G1
      - Release 1.2 draws 66.8 mW at 2.59% drop on VDD. Scaled to 1066.7 MHz with the macros' fixed 14.4 mW, that is 74.3 mW and 2.88%, and a power allowance of 5% more, 78 mW, would reach 3.02%, over the 3% limit. The worst drop lies at ``u_bank1.u_way3.u_macro``, where the worst paths start and where Vt swaps add leakage.
      - medium
      - The trial runs the IR drop check too. The grid is strengthened before the first build if the trial's drop, raised by 3%, exceeds 2.9%, and power at sign-off is held to 76.5 mW.
      - The trial's drop (2.84%) and the closer macro straps that it called for, in *Flurries-CDU specification*, section Power grid at 1066.7 MHz, and the IR drop and power of ``cdu_6400`` and ``cdu_eco_6400`` at sign-off, in *Runs*, section Release 1.3.
-   * - S2
+   * - G2
      - On release 1.2's base the flow's extraction reads up to 10.3 ps more hold slack at FF than sign-off at snoop and core port registers, against a routed repair margin of 5 ps. A port register left at +5 ps by the flow can read about -5 ps at sign-off on a new placement, and raising the margin alone costs about 28 port-fed hold cells a ps.
      - medium
      - The hold correlation check fails where the flow reads more than the routed margin above sign-off at an endpoint whose extracted slack lies within 10 ps of that margin, where the repair stops. The port registers' leaves stay 20 ps ahead of the mean, within the 46.9 ps port skew limit.
      - The hold correlation check with its margin (``make signoff-checks-cdu_6400``), the hold cells by class, and hold at FF at sign-off, in *Runs*, section Release 1.3.
-   * - S3
+   * - G3
      - The minimum of ``rst_mesh_n`` was 30 mesh cycles and 8 fabric cycles, whichever is longer, 32 ns at 0.9375 ns, and the testbench holds 30 mesh cycles (28.1 ns), or 32 in its combined reset (30.0 ns). Every mesh reset case of a 6400 configuration then ran below the minimum.
      - medium
      - The fabric part is derived again from the crossing's edges: 3 fabric cycles and 1 mesh cycle. The minimum is restated as 30 mesh cycles, and 3 fabric cycles plus 1 mesh cycle, whichever is longer, which the testbench's resets meet at both clocks.
      - *Flurries-CDU specification*, section Mesh reset minimum, and the reset runs of the testbench at 0.9375 ns in the sign-off of ``cdu_6400`` and ``cdu_eco_6400``.
-   * - S4
+   * - G4
      - The revision's rerouting took 5.5 ps from release 1.2's worst path (``u_bank1.last_way[0]`` to ``u_resolver.note_count[9]``), and its repair touches only the L2 connections. A base closed at +3 ps on that path would leave the revision at about -2.5 ps with no repair allowed.
      - medium
      - Every path of the base keeps at least +10 ps at SS at sign-off, and the revision's repair may size or buffer any failing endpoint within its 4% of instances, with the clock network held.
      - The base's setup slack at sign-off and the revision's sign-off with its instance count, in *Runs*, section Release 1.3.
-   * - S5
+   * - G5
      - The period arithmetic used 1.0714 ns where the limits and the SDC give 1.071 ns, and the figure for ``l2_req_ready`` on the revision was labelled 55%, where the revision keeps the L2 budget at 45%.
      - low
      - The losses are quoted against 1.071 ns (133.5 ps a register path, 73.4, 60.1 and 80.1 ps at the ports) and the L2 label is corrected.

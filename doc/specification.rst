@@ -947,6 +947,172 @@ section Resets). At both clocks the 30 mesh cycles are the longer part,
 32.14 ns at 933.3 MHz and 28.13 ns at 1066.7 MHz, and the testbench's mesh
 resets of 30 cycles and more meet it at both.
 
+Spare cells and a metal-only ECO path
+=====================================
+
+Release 1.4 lays release 1.3 out again with spare cells and a
+metal-programmable revision field in its base layers, so that a late fix can
+be made by a change of metal alone and a part that carries one can be told
+from a part that does not. Function, ports, pins, outline, both bins and the
+floorplan revision are release 1.3's. The path is qualified once on release
+1.4's base by a change of a late fix's usual size, which is not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 28 20
+
+   * - Configuration
+     - Layout
+     - Limits
+     - Functional SDC
+   * - ``cdu_r14``
+     - release 1.4's base
+     - 0.9375 ns
+     - ``cdu_6400_func.sdc``
+   * - ``cdu_eco_r14``
+     - release 1.4's revision
+     - 0.9375 ns, snoop at 55%
+     - ``cdu_eco_6400_func.sdc``
+   * - ``cdu_r14_5600``
+     - release 1.4's base
+     - 1.071 ns
+     - ``cdu_func.sdc``
+   * - ``cdu_eco_r14_5600``
+     - release 1.4's revision
+     - 1.071 ns, snoop at 55%
+     - ``cdu_eco_func.sdc``
+   * - ``cdu_metal_trial``
+     - release 1.4's base after the qualification change
+     - 0.9375 ns
+     - ``cdu_6400_func.sdc``
+
+The base's configurations hold release 1.3's outline and pins by a frozen
+table against release 1.3's base. The revision is built on the new base by
+the same ECO as before and uses no spare cell.
+
+Revision field
+--------------
+
+The eight bits of ``ID[23:16]`` come from ``u_regs.u_revision``, a wrapper
+of kit tie cells with one cell per bit, which synthesis keeps. Its value is
+0x01, as before, so the function is release 1.3's and the testbench passes
+unchanged. After global placement the layout places beside each tie cell a
+tie cell of the other value (``spare_revision_0`` to ``spare_revision_7``
+for bits 16 to 23), with its output open. Both cells of a pair stand FIRM on
+adjacent sites, and they and the bit's net are kept from optimization. A
+change of one bit moves the bit's loads from one cell of its pair to the
+other, a wire of about 0.2 um.
+
+Spare clusters
+--------------
+
+Each cluster holds one cell of each kind below, all LVT, named
+``spare_c<NN>_<kind>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Kind
+     - Cell
+     - Ties
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - input low, output open
+   * - ``buf``
+     - BUFx2
+     - input low, output open
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1
+     - inputs low, output open
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - inputs low, output open
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - D low, SE on ``scan_en``, SI and QN in a scan chain, CLK on a clock leaf
+   * - ``tielo``
+     - TIELOx1
+     - drives the cluster's low net ``spare_c<NN>_low``
+   * - ``tiehi``
+     - TIEHIx1
+     - output open
+
+The core is 335.0 um by 54.3 um. The clusters stand in 14 columns 23.9 um
+apart and in three bands 18.1 um apart, at heights of 10.1, 28.2 and 46.3 um.
+A site whose cells would come within 2 um of a macro, or under the density
+limits of a macro channel, moves along x to the nearest clear place within
+half a column, or is left out. Four sites of the middle band lie in the
+macro rows and are left out, which leaves 38 clusters, 532 cells, and with
+the revision field's 8 partners 540 spare cells, about 0.9% of the placed
+cells. Within a column and band a cell lies at most 12.0 um and 9.1 um from
+the cluster, 15.0 um in all. Where a middle site is left out, a cell at its
+place is 18.1 um from the bands above and below, and with half a column
+along x at most 21.7 um from a cluster, within the 25 um target.
+
+The clusters are placed after global placement and before the scan
+stitching, on legal sites clear of taps, macros and blockages, with status
+FIRM, so that the legalizer moves the logic around them and each cluster
+keeps together. The gates, ties and low nets are kept from every optimization
+by name. The flops are not kept, because a kept flop stops the tree builder
+(*Flurries-CDU design review*, K2). Their scan connections keep them.
+
+Spare flops
+-----------
+
+A spare flop's clock pin is joined to ``clk_mesh`` before the tree is built,
+so the tree builder puts it on the free-running leaf of its neighbours, and
+the leaf is sized for its load at SS like any other. At SS the kit's ICGx1
+reaches the 60 ps slew limit at about 3.9 fF and ICGx4 at about 11.5 fF
+(*Flurries-CDU design review*, K1). The spare flops hang on no gate, and the
+leaves are buffers sized for 50 ps, so the two flops of a cluster, 0.9 fF,
+take a leaf only from its margin. The project's clock slew check reads every
+tree pin at every corner and mode on each layout. ``flop1`` of each cluster
+that is nearest to a ``clk_fabric`` register is clocked by ``clk_fabric``
+instead, and the stitching then puts it on chain 15 with the other fabric
+flops. The spare flops are stitched by location like every other flop, so a
+flop taken by a fix is already clocked, balanced and on a chain. Their data
+inputs are tied low, so they capture 0.
+
+Metal-only ECO
+--------------
+
+A late fix is made on the routed base as follows.
+
+#. The fix is written as a patch to a copy of the RTL, with its bench change
+   as a patch to a copy of the testbench. The copy is synthesized, and that
+   netlist is what sign-off's equivalence compares with the final layout.
+#. The gates and flops of the fix are taken from the nearest clusters, and
+   the fix is written as a short list of connection changes: a spare's pins
+   onto named nets, a load moved onto a spare's output, or a revision bit's
+   loads moved to the other cell of its pair.
+#. The ECO stage applies the list to the routed database with its fill. It
+   adds, removes, moves and resizes no cell, and fails if the instance list
+   of its result differs from the start's in any name, cell, place,
+   orientation or status.
+#. The wires of the touched nets are removed and the nets are routed again,
+   by an incremental global route and a detailed route.
+#. The layout is signed off with ``base_layers``, ``pins`` and ``outline``
+   frozen against the base, and the spare check takes the list: exactly the
+   listed spares are connected and every other spare is still tied.
+
+Since every cell and filler keeps its master and place, the layers inside the
+cells and the diffusion, poly and local interconnect below the routing are
+those of the base, and only routing wires and vias change.
+
+Qualification
+-------------
+
+The path is qualified on release 1.4's base at 1066.7 MHz by one change of a
+late fix's size: the revision field goes to 0x02, and ``STATUS`` bit 15 reads
+1 while an L2 request waits on ``l2_req_ready``. That bit is a mesh register
+that samples ``l2_req_valid`` and not ``l2_req_ready`` at every edge, built
+from a spare flop and the gates of the nearest cluster. Its own bench patch
+gives the reference model's ``ID`` and ``STATUS`` words and adds a case that
+reads the bit while the L2 holds ``l2_req_ready`` low. ``cdu_metal_trial``
+signs it off with the base's limits. The hand-off keeps release 1.3's
+function.
+
 Verification
 ============
 
