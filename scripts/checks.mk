@@ -36,6 +36,7 @@ define check_result
 endef
 
 .PHONY: checks check-floorplan check-clock-slew check-slvt check-scan-shift check-xprop check-selftest
+.PHONY: check-spares check-spares-selftest
 
 checks: check-floorplan check-clock-slew check-slvt check-scan-shift check-xprop
 
@@ -114,6 +115,22 @@ check-xprop: $(CHECK_MODELS)/kit.v
 	@grep -E '^([0-9]+ control outputs|FAIL)' $(CHECKS)/xprop/sim.log | head -40 || true
 	@$(call check_result,$(CHECKS)/xprop/sim.log,1 passed$(comma) 0 failed,four-state reset)
 
+# spare clusters and revision field of the final layout, with the change list of a metal-only change if there was one
+# The revision field's tie cells are found by a glob on their instance names, as the synthesis names them.
+CHECK_SPARE_CHANGES ?=
+CHECK_REVISION_TIES ?= *revision*
+CHECK_SPARE_SHARE ?= 0.5 2.0
+CHECK_SPARE_REACH ?= 25
+CHECK_REVISION_REACH ?= 3
+
+check-spares:
+	@mkdir -p $(CHECKS)/spares
+	-DEF=$(CHECK_FINAL_DEF) CHANGES=$(CHECK_SPARE_CHANGES) REVISION_TIES='$(CHECK_REVISION_TIES)' \
+	    SPARE_SHARE='$(CHECK_SPARE_SHARE)' SPARE_REACH=$(CHECK_SPARE_REACH) REVISION_REACH=$(CHECK_REVISION_REACH) \
+	    $(CHECK_OPENROAD) scripts/check_spares.tcl > $(CHECKS)/spares/report.txt 2>&1
+	@grep -E '^(standard cells:|spares:|kind |reach:|revision field|change list|chain [0-9]+:|PASS)' $(CHECKS)/spares/report.txt || true
+	@$(call check_result,$(CHECKS)/spares/report.txt,passed,spare cells)
+
 comma := ,
 
 include scripts/eco_checks.mk
@@ -162,3 +179,25 @@ check-selftest:
 	$(call expect_failure,eco_l2_side,check-eco-l2-pins CHECK_BASE_DEF=tests/cases/eco_base.def \
 	    CHECK_ECO_DEF=tests/cases/eco_base.def,'planned south 0.75 to 1.00')
 	@echo "selftest: every check failed on its bad input"
+
+# The small layouts hold few cells beside their two clusters, so their share bar is raised.
+SPARE_CASE = CHECK_SPARE_SHARE='50 80'
+
+check-spares-selftest:
+	@mkdir -p $(SELFTEST)
+	$(call expect_pass,spares_good,check-spares CHECK_FINAL_DEF=tests/cases/spare_good.def $(SPARE_CASE))
+	$(call expect_pass,spares_changed_good,check-spares CHECK_FINAL_DEF=tests/cases/spare_eco.def \
+	    CHECK_SPARE_CHANGES=tests/cases/spare_changes.txt $(SPARE_CASE))
+	$(call expect_failure,spares,check-spares CHECK_FINAL_DEF=tests/cases/spare_bad.def $(SPARE_CASE),\
+	    'cluster c00 has no xor2' 'spare_c01_flop0 is on no scan chain' 'spare_c01_flop1 is on clk_fabric and on chain 0' \
+	    'spare_c00_flop1 is clocked through u_gate.u_icg' 'spare_c00_nand2 is not tied: B is on reg_a_q' \
+	    'spare_revision_3 is 8.16 um from')
+	$(call expect_failure,spares_unconnected,check-spares CHECK_FINAL_DEF=tests/cases/spare_eco.def \
+	    CHECK_SPARE_CHANGES=tests/cases/spare_changes_unconnected.txt $(SPARE_CASE),\
+	    'spare_c00_nor2 is named in the change list but is still tied')
+	$(call expect_failure,spares_unlisted,check-spares CHECK_FINAL_DEF=tests/cases/spare_eco.def $(SPARE_CASE),\
+	    'spare_c01_and2 is not tied' 'revision bit 0: spare_revision_0 still drives a load')
+	$(call expect_failure,spares_garbled,check-spares CHECK_FINAL_DEF=tests/cases/spare_eco.def \
+	    CHECK_SPARE_CHANGES=tests/cases/spare_changes_garbled.txt $(SPARE_CASE),'spare_changes_garbled.txt can')
+	$(call expect_failure,spares_missing,check-spares CHECK_FINAL_DEF=tests/cases/missing.def,'missing.def can')
+	@echo "selftest: the spare check failed on each bad input"
