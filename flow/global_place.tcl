@@ -52,6 +52,11 @@ puts "l2 registers: [llength $l2_registers] held within 10 um of the centre line
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# spare clusters, ahead of the stitching that takes their flops
+if {[info exists ::env(SPARE_PITCH)]} {
+    source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # input buffers

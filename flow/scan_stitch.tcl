@@ -107,12 +107,12 @@ if {[info exists ::env(CHAINS)]} {
 }
 puts "scan chain $mesh_chains: [llength $fabric] fabric flops"
 
-# drop the tie cells and buffers that only held the scan outputs low
+# drop the tie cells and buffers that only held the scan outputs low, but no kept spare
 set dropped 1
 while {$dropped} {
     set dropped 0
     foreach inst [$block getInsts] {
-        if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set loads 0
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
