@@ -1071,23 +1071,34 @@ After the reset both threads are DOOMED (reset) with transaction number 0 and
 a clear possible-cycle flag. A notification with end 0 and cause reset is
 sent for each thread, thread 0 first, before any other notification.
 
-The fabric side learns of a mesh reset through a synchronizer. Counted in
-``clk_fabric`` edges from the falling and the rising edge of ``rst_mesh_n``,
-an access is answered by the address phase in which it is sampled:
+The fabric side learns of a mesh reset through a synchronizer of two
+``clk_fabric`` stages, which samples the mesh domain's synchronized reset,
+and refuses an access in its address phase while it sees the reset. The
+synchronized reset changes one to two ``clk_mesh`` periods after
+``rst_mesh_n``, so it is first sampled at the 1st or the 2nd ``clk_fabric``
+edge after the pin changes, depending on the phase of the change against both
+clocks. The address phase checks see it two edges after that sample. An
+access is answered by the edge at which its address phase is sampled,
+counted on ``clk_fabric`` from the edge of ``rst_mesh_n`` with the first edge
+after it as the 1st:
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 40 60
 
    * - Address phase sampled at
      - Response
-   * - Before the 4th edge after ``rst_mesh_n`` falls
-     - Normal. An access still waiting for the mesh side when the reset reaches the fabric side ends with ERROR instead. One that ended OKAY may be undone by the reset.
-   * - From the 4th edge after the fall to the 3rd edge after the rise
+   * - Before ``rst_mesh_n`` falls
+     - Normal. A read sampled at one of the last two edges before the fall, or a write at one of the last three, may still be waiting for the mesh side when the reset reaches the fabric side, and then ends with ERROR. A write at the last edge always does. One that ended OKAY may be undone by the reset.
+   * - The 1st and 2nd edge after the fall
+     - ERROR after waiting, with no effect. The access is taken, but the mesh side is already in reset and never carries it out.
+   * - The 3rd edge after the fall
+     - ERROR, in the address phase or after waiting, with no effect.
+   * - From the 4th edge after the fall to the 2nd edge after the rise
      - ERROR, with no effect.
-   * - The 4th edge after the rise
+   * - The 3rd edge after the rise
      - ERROR or normal.
-   * - From the 5th edge after the rise
+   * - From the 4th edge after the rise
      - Normal.
 
 Fabric reset

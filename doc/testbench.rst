@@ -308,6 +308,39 @@ model's LFSR is seeded as the design's, which it is in all eleven runs. Once
 the count has saturated, the messages name the nack by the count, so the
 sixteenth nack appears as nack 15.
 
+Release 1.4 and the metal-only qualification
+============================================
+
+Release 1.4's configurations run a copy of the fixed testbench with one more
+patch (``spare/reset_table.patch``), on the RTL whose revision field comes
+from tie cells (``spare/design.json`` at 0.9375 ns, ``spare/design_5600.json``
+at 1.071 ns). The patch adds the run ``reset_table``, which samples every
+``clk_fabric`` edge from three edges before the fall of ``rst_mesh_n`` to ten
+after it and from the first to the sixth edge after its rise. For each edge
+it starts a read and a write whose address phase falls on that edge, once
+with the pin changing early and once late in the fabric cycle, and checks
+each answer against the table of *Flurries-CDU interface*, section Mesh
+reset, which the case holds as data: OKAY, ERROR in the address phase, or
+ERROR after waiting for the mesh side, told apart by the wait states. Each
+write sets BACKOFF, which is read back after the reset to show that an
+answered ERROR had no effect. The reset's low time is checked against the
+specification's minimum. With ``+reset_table=1_3`` the case holds release
+1.3's table instead, which is one edge late at both ends. ``make
+reset-table-selftest`` runs the case at both mesh periods and requires it to
+pass with the table as it stands, and to fail with release 1.3's table at
+the third edge after the fall and after the rise.
+
+The qualification of the metal-only ECO path runs a further patch
+(``eco/metal/bench.patch``) on its own RTL (``eco/metal/design.json``). The
+model's ID word carries revision 0x02. STATUS bit 15 must read 1 when an L2
+request has waited on ``l2_req_ready`` for the four cycles around the read
+and 0 when none has, and either value is taken in between. The run
+``l2_wait_status`` holds ``l2_req_ready`` low with a request waiting, reads
+STATUS, then lets the L2 take the request and reads it again. Sign-off allows
+twelve runs, so this configuration leaves out ``reset_table``, which its RTL
+does not change. ``make metal-bench-selftest`` builds this bench on release
+1.4's RTL, which has no bit 15, and requires the run to fail on that bit.
+
 What was run
 ============
 
