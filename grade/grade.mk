@@ -116,22 +116,24 @@ GRADE_LIMITS_FILE_$(TOP)_eco_5600 := signoff/$(TOP).limits.toml
 GRADE_ROUTED_HOLD_MARGIN = $(patsubst ROUTED_HOLD_MARGIN=%,%,$(filter ROUTED_HOLD_MARGIN=%,$(REPAIR_SETTINGS_GRADE)))
 GRADE_ECO_CHECKS = CHECK_BASE_DEF=$(GRADE_BASE)/final.def CHECK_ECO_DEF=$(GRADE_ECO)/final.def check-eco-instances check-eco-l2-pins
 
-# $(1) is the configuration
+# $(1) is the configuration. Release 1.3's scan chains, revision checks and limits serve unless the configuration
+# names its own in GRADE_CHAINS_, GRADE_ECO_CHECKS_, GRADE_LIMITS_ and GRADE_CORRELATION_MARGIN_, and
+# GRADE_EXTRA_CHECKS_ adds checks.
 define grade_checks
 .PHONY: layout-checks-$(1) signoff-checks-$(1) checks-$(1)
 
 checks-$(1): layout-checks-$(1) signoff-checks-$(1)
 
 layout-checks-$(1):
-	@test -z "$$(strip $$(call grade_pending,$(GRADE_LIMITS)))" || echo "limits not held, listed in signoff/pending: $$(strip $$(call grade_pending,$(GRADE_LIMITS)))"
+	@test -z "$$(strip $$(call grade_pending,$(or $(GRADE_LIMITS_$(1)),$(GRADE_LIMITS))))" || echo "limits not held, listed in signoff/pending: $$(strip $$(call grade_pending,$(or $(GRADE_LIMITS_$(1)),$(GRADE_LIMITS))))"
 	status=0; \
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk CHECKS=$(GRADE_LAYOUT_$(1))/checks_$(1) CHECK_FINAL_DEF=$(GRADE_LAYOUT_$(1))/final.def \
-	    CHECK_FINAL_NETLIST=$(GRADE_LAYOUT_$(1))/final.v CHECK_SCAN_CHAINS=$(GRADE_BASE)/scan_chains.txt CHECK_SDC_func=$(GRADE_SDC_$(1)) \
-	    $(call handoff_spefs,$(GRADE_HANDOFF_$(1))) $(if $(findstring _eco_,$(1)),$(GRADE_ECO_CHECKS)) \
-	    check-slvt check-clock-slew check-scan-shift check-xprop || status=1; \
+	    CHECK_FINAL_NETLIST=$(GRADE_LAYOUT_$(1))/final.v CHECK_SCAN_CHAINS=$(or $(GRADE_CHAINS_$(1)),$(GRADE_BASE)/scan_chains.txt) CHECK_SDC_func=$(GRADE_SDC_$(1)) \
+	    $(call handoff_spefs,$(GRADE_HANDOFF_$(1))) $(if $(findstring _eco_,$(1)),$(or $(GRADE_ECO_CHECKS_$(1)),$(GRADE_ECO_CHECKS))) \
+	    check-slvt check-clock-slew check-scan-shift check-xprop $(GRADE_EXTRA_CHECKS_$(1)) || status=1; \
 	$(MAKE) --no-print-directory -k -j1 -f scripts/clock_checks.mk CHECKS=$(GRADE_LAYOUT_$(1))/checks_$(1) CHECK_FINAL_DEF=$(GRADE_LAYOUT_$(1))/final.def \
 	    CHECK_SDC_func=$(GRADE_SDC_$(1)) $(call handoff_spefs,$(GRADE_HANDOFF_$(1))) \
-	    $$(foreach limit,$(GRADE_LIMITS),$$(call r12_limit,$$(limit))) check-clock-tree check-hold-cells || status=1; \
+	    $$(foreach limit,$(or $(GRADE_LIMITS_$(1)),$(GRADE_LIMITS)),$$(call r12_limit,$$(limit))) check-clock-tree check-hold-cells || status=1; \
 	exit $$$$status
 
 signoff-checks-$(1):
@@ -141,7 +143,7 @@ signoff-checks-$(1):
 	    $$(foreach limit,$(GRADE_POWER_LIMIT_$(1)),$$(call r12_limit,$$(limit))) check-power-classes || status=1; \
 	$(MAKE) --no-print-directory -f scripts/correlation.mk LAYOUT_FOLDER=$(GRADE_LAYOUT_$(1)) SIGNOFF_FOLDER=build/signoff/$(1) \
 	    CORRELATION_SDC=$(GRADE_SDC_$(1)) CORRELATION=$(GRADE_LAYOUT_$(1))/hold_correlation_$(1) \
-	    CORRELATION_MARGIN=$(GRADE_ROUTED_HOLD_MARGIN) hold-correlation || status=1; \
+	    CORRELATION_MARGIN=$(or $(GRADE_CORRELATION_MARGIN_$(1)),$(GRADE_ROUTED_HOLD_MARGIN)) hold-correlation || status=1; \
 	exit $$$$status
 endef
 
