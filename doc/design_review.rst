@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review, and S1 to S5 from a second reading
 of the plan. M1 to M4 are counterexamples of the protocol and pipeline
-models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, E1 to E3 from a review of the floorplan revision, C1 to C5 from a review of release 1.2's clock tree plan, and G1 to G5 from a review of the 1066.7 MHz speed grade. The
+models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, E1 to E3 from a review of the floorplan revision, C1 to C5 from a review of release 1.2's clock tree plan, G1 to G5 from a review of the 1066.7 MHz speed grade, and K1 to K4 from a review of the spare cells and the metal-only ECO path. The
 plan or the design was fixed for each finding, and the table gives the test
 or run that covers each fix. Bench runs and case names are those of the top-level
 testbench, and the protocol and pipeline models are described in
@@ -201,6 +201,26 @@ testbench, and the protocol and pipeline models are described in
      - low
      - The losses are quoted against 1.071 ns (133.5 ps a register path, 73.4, 60.1 and 80.1 ps at the ports) and the L2 label is corrected.
      - *Flurries-CDU specification*, section Budgets at 0.9375 ns.
+   * - K1
+     - The plan said an ICGx1 meets the 60 ps clock slew limit below about 6 fF, ten flops. At SS the kit gives 45.6 ps at 2.88 fF and 85.9 ps at 5.76 fF, so the limit falls at about 3.9 fF, and ten scan flop clock pins (4.5 fF) give about 68 ps before any wire. Spare flops added to a leaf near the limit could pass 60 ps.
+     - medium
+     - The plan gives the SS figures (ICGx1 about 3.9 fF, ICGx4 about 11.5 fF). The spare flops hang on no gate but on free-running leaves, which the tree script sizes for their load at SS.
+     - The project's clock slew check at every corner and mode on each release 1.4 layout (``make layout-checks-cdu_r14`` and the others).
+   * - K2
+     - The plan kept every ``spare_*`` cell from optimization and wanted the spare flops clocked and balanced by the tree. A kept flop stops the tree builder, so about 78 kept flops on free-running leaf nets would stop the base's tree stage, or be left unclocked.
+     - medium
+     - Only the spare gates, ties and tie nets are kept. The spare flops stay free through the tree and the repairs, and the spare check reads each flop's cell, tied data input, clock and chain.
+     - The tree stage of release 1.4's base, and the spare check on each release 1.4 layout.
+   * - K3
+     - ``cdu_eco_r14_5600`` was planned with ``cdu.limits.toml`` alone, which judges the revision's snoop paths against 589 ps inside the block where the revision has 482 ps. A 500 ps snoop input path would pass it while breaking the revision's budget.
+     - low
+     - ``cdu_eco_r14_5600`` includes ``cdu_eco.limits.toml`` ahead of ``cdu.limits.toml``, as release 1.3's 933.3 MHz revision does.
+     - The port budget items of ``cdu_eco_r14_5600`` at sign-off.
+   * - K4
+     - The spare check counts the spares of each cluster on each final layout. The qualification change takes a spare flop and gates for ``STATUS`` bit 15, so its clusters no longer hold a full set of tied spares, and the check would fail a correct layout.
+     - low
+     - On a layout after a metal-only change the check takes the change list, and holds that exactly the listed spares are connected and every other spare is still tied.
+     - The spare check on ``cdu_metal_trial`` with ``eco/metal/changes.txt``, and its self-test with a list that names a spare the layout did not connect.
 
 Three points were noted without a fault. The kit's behavioural model of the
 macro does not compile and ORs each write into the old word, so the project
@@ -209,3 +229,10 @@ latency to the macro write port and is stated in *Flurries-CDU
 specification*, section Bypasses. When both banks act on one thread in one
 cycle, the outcome is stated in *Flurries-CDU interface*, section Both banks
 updating one thread.
+
+The review of the spare cells noted one more point without a fault. A late
+fix that makes a short path can add no hold cell in metal alone, so spare
+gates must serve as delay. The qualification needed them: through one spare
+inverter, the path from ``l2_req_ready`` to the new register was 22 ps short
+of hold at FF in the flow's extraction, and it now also passes the cluster's
+XOR2 and OR2, each with its other input still tied low, and its buffer.
