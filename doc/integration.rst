@@ -184,44 +184,87 @@ drop is within 3% per rail, measured from those sites at 1.2 mW per macro.
 That is its share of the chip's budget, and the drop above the bump sites
 adds to it.
 
+Spare cells and the revision field
+==================================
+
+From release 1.4 the base layers hold 38 clusters of spare cells and a
+revision field that can be set in metal, so that a late fix can be made in
+metal alone. Each cluster holds two inverters, a buffer, NAND2, NOR2, AND2,
+OR2 and XOR2 gates, an AOI22, an OAI22, two scan flops and a tie cell of
+each value, all LVT, named ``spare_c00_*`` to ``spare_c37_*``
+(*Flurries-CDU specification*, section Spare cells and a metal-only ECO path).
+Every standard cell lies within 21.6 um of a cluster. The gates' inputs and
+the flops' data inputs are tied low, and their outputs are open. The spare
+flops are clocked from the free-running leaves of their neighbours and are
+on the scan chains, so the shift length of a chain counts them: chains 0 to
+14 hold 626 or 627 flops and chain 15 holds 73, three of them spare
+``clk_fabric`` flops. A spare flop captures 0 in function.
+
+``ID[23:16]`` reads the revision of the layers, 0x01 for release 1.4's
+layouts, as for release 1.3's. Each of its bits is a tie cell
+(``u_regs.u_revision.g_bit[N].g_tie.u_tie``) beside a spare tie cell of the
+other value (``spare_revision_N``), so that a part whose metal carries a fix
+reads another value there.
+
+A metal-only change is made as follows:
+
+#. The fix is written as a patch to a copy of release 1.4's RTL, with its
+   testbench change as a patch to a copy of the testbench, and the copy is
+   synthesized for the equivalence check.
+#. Its gates and flops are taken from the nearest clusters and written as a
+   list of connection changes (``connect INSTANCE/PIN NET`` and ``disconnect
+   INSTANCE/PIN``, one a line), in the form of ``eco/metal/changes.txt``.
+   The revision field is raised in the same list, each changed bit by
+   disconnecting its tie cell and connecting its partner to the bit's net.
+#. The ECO stage (``eco/metal/metal.mk``) applies the list to the routed base
+   with its fill, routes the touched nets again, and writes the DEF, GDS,
+   netlist and SPEF. It changes no cell, which it checks against the base.
+#. The result is signed off with ``base_layers``, ``pins`` and ``outline``
+   frozen against the base, and the project's spare check is run with the
+   list.
+
+The path was qualified once on release 1.4's base (``make metal-trial``,
+configuration ``cdu_metal_trial``). That layout is not delivered: the views
+of release 1.4 have release 1.3's function.
+
 Hand-off views
 ==============
 
-Release 1.3 delivers two revisions for both bins, the frozen floorplan
-(``r13``) and the floorplan revision with the L2 bus on the eastern quarter
-(``eco_r13``), closed at 1066.7 MHz and signed off at 1066.7 MHz and at
-933.3 MHz. Their views replace those of release 1.2 (``r12`` and
-``eco_r12``) in both bins, and those of releases 1.1 and 1.0, which stay
-buildable for reference. Pins, outline and function are release 1.2's (and
-so release 1.1's). Release 1.1's backoff exponent differs from release
-1.0's: at BACKOFF INIT 0 and MAX 15, the nack after the retry count has
-saturated draws its delay below 2^14 cycles, as section Nacks and backoff of
-*Flurries-CDU interface* gives, where release 1.0 drew it below 2^15.
+Release 1.4 delivers two revisions for both bins, the frozen floorplan
+(``r14``) and the floorplan revision with the L2 bus on the eastern quarter
+(``eco_r14``), closed at 1066.7 MHz and signed off at 1066.7 MHz and at
+933.3 MHz. Their views replace those of release 1.3 (``r13`` and
+``eco_r13``) in both bins, and those of releases 1.2, 1.1 and 1.0, which stay
+buildable for reference. Pins, outline and function are release 1.3's (and
+so release 1.1's), and ``ID[23:16]`` still reads 0x01. Release 1.1's backoff
+exponent differs from release 1.0's: at BACKOFF INIT 0 and MAX 15, the nack
+after the retry count has saturated draws its delay below 2^14 cycles, as
+section Nacks and backoff of *Flurries-CDU interface* gives, where release
+1.0 drew it below 2^15.
 
-For the top level, release 1.3 changes the timing models, the clock latency
-only slightly, and the minimum of ``rst_mesh_n`` (section `Clocks and
-resets`_). The mean clock arrival at the registers, from the ``clk_mesh``
-pin:
+For the top level, release 1.4 changes the timing models, the clock latency
+slightly and the scan chains' lengths (section `Spare cells and the revision
+field`_). The mean clock arrival at the registers, from the ``clk_mesh`` pin:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Release 1.2 (``r12``)
      - Release 1.3 (``r13``)
+     - Release 1.4 (``r14``)
    * - SS
-     - 302.5 ps
      - 302.2 ps
+     - 305.1 ps
    * - TT
-     - 238.4 ps
      - 238.1 ps
+     - 240.5 ps
    * - FF
-     - 204.8 ps
      - 204.6 ps
+     - 206.7 ps
 
 The figures come from the project's clock tree report without derates
-(``make layout-checks-cdu_6400``), on each base with its hand-off
-parasitics. The revision ``eco_r13`` keeps the base's tree, which its
+(``make layout-checks-cdu_r14``), on each base with its hand-off
+parasitics. The revision ``eco_r14`` keeps the base's tree, which its
 sign-off holds frozen.
 
 The block's power on the workload and its static drop, from sign-off:
@@ -232,18 +275,18 @@ The block's power on the workload and its static drop, from sign-off:
    * - Revision and clock
      - Power
      - Drop on VDD / VSS
-   * - ``r13`` at 1066.7 MHz
-     - 74.95 mW
-     - 2.52% / 2.20%
-   * - ``eco_r13`` at 1066.7 MHz
-     - 75.09 mW
-     - 2.52% / 2.20%
-   * - ``r13`` at 933.3 MHz
-     - 67.49 mW
-     - 2.29% / 2.00%
-   * - ``eco_r13`` at 933.3 MHz
-     - 67.62 mW
-     - 2.29% / 2.00%
+   * - ``r14`` at 1066.7 MHz
+     - 75.29 mW
+     - 2.52% / 2.21%
+   * - ``eco_r14`` at 1066.7 MHz
+     - 75.43 mW
+     - 2.52% / 2.21%
+   * - ``r14`` at 933.3 MHz
+     - 67.79 mW
+     - 2.29% / 2.01%
+   * - ``eco_r14`` at 933.3 MHz
+     - 67.91 mW
+     - 2.29% / 2.01%
 
 The snoop and core input registers are clocked up to about 20 ps ahead of
 the mean at SS, within the port skew limit of 5% of the period (46.9 ps at
@@ -252,12 +295,12 @@ The macros' clock pins are not ports, so nothing else changes at the
 boundary.
 
 Each revision has its own set of views, written from its own routed database
-under ``build/handoff/r13`` and ``build/handoff/eco_r13``, and, for earlier
-releases, ``r12``, ``eco_r12``, ``fix``, ``eco_fix``, ``base`` and ``eco``.
-``make handoff`` builds all eight, and ``make handoff-r13`` or ``make
-handoff-eco_r13`` builds one. The views of one revision must be used
+under ``build/handoff/r14`` and ``build/handoff/eco_r14``, and, for earlier
+releases, ``r13``, ``eco_r13``, ``r12``, ``eco_r12``, ``fix``, ``eco_fix``,
+``base`` and ``eco``. ``make handoff`` builds all ten, and ``make
+handoff-r14`` or ``make handoff-eco_r14`` builds one. The views of one revision must be used
 together, because the pins and the port budgets of the floorplan revisions
-differ. Release 1.3's views carry the functional SDC at both clocks:
+differ. The views of releases 1.3 and 1.4 carry the functional SDC at both clocks:
 ``cdu_func.sdc`` at 1066.7 MHz and ``cdu_func_933.sdc`` at 933.3 MHz. The
 Liberty models do not depend on the period.
 
@@ -287,8 +330,8 @@ Liberty models do not depend on the period.
      - ``cdu_slow.spef``, ``cdu_fast.spef``
      - Parasitics extracted from the final layout, for the slow and the fast corner.
    * - SDC
-     - ``cdu_func.sdc``, ``cdu_shift.sdc``, and for release 1.3 ``cdu_func_933.sdc``
-     - The block's constraints for function and for scan shift, with the port budgets counted from the layout's mean clock arrival. Release 1.3's ``cdu_func.sdc`` is at 1066.7 MHz and ``cdu_func_933.sdc`` at 933.3 MHz.
+     - ``cdu_func.sdc``, ``cdu_shift.sdc``, and for releases 1.3 and 1.4 ``cdu_func_933.sdc``
+     - The block's constraints for function and for scan shift, with the port budgets counted from the layout's mean clock arrival. From release 1.3, ``cdu_func.sdc`` is at 1066.7 MHz and ``cdu_func_933.sdc`` at 933.3 MHz.
    * - Timing report
      - ``cdu_slow.rpt``, ``cdu_fast.rpt``
      - Worst setup and hold slack and total negative slack in function, the ten worst endpoints and the worst path of each path group.
@@ -302,7 +345,7 @@ of the clock port would otherwise be counted into every arc.
 
 The two floorplans have the same function within a release, the same
 outline, clock tree and pins other than ``l2_*``, and the same scan shift
-constraints. They differ as follows, for ``r13`` and ``eco_r13``, ``r12``
+constraints. They differ as follows, for ``r14`` and ``eco_r14``, ``r13`` and ``eco_r13``, ``r12``
 and ``eco_r12`` and ``fix`` and ``eco_fix`` as for ``base`` and ``eco``. At
 1066.7 MHz the snoop budgets are 421.9 ps outside and 515.6 ps inside the
 block in the frozen floorplan, and 515.6 ps and 421.9 ps in the revision.
@@ -324,11 +367,11 @@ block in the frozen floorplan, and 515.6 ps and 421.9 ps in the revision.
      - 589 ps at 933.3 MHz
      - 482 ps at 933.3 MHz
    * - Functional SDC
-     - ``constraints/cdu_func.sdc`` (release 1.3 at 1066.7 MHz: ``constraints/cdu_6400_func.sdc``)
-     - ``constraints/cdu_eco_func.sdc`` (release 1.3 at 1066.7 MHz: ``constraints/cdu_eco_6400_func.sdc``)
+     - ``constraints/cdu_func.sdc`` (releases 1.3 and 1.4 at 1066.7 MHz: ``constraints/cdu_6400_func.sdc``)
+     - ``constraints/cdu_eco_func.sdc`` (releases 1.3 and 1.4 at 1066.7 MHz: ``constraints/cdu_eco_6400_func.sdc``)
    * - Layout
-     - Routed at RTL freeze, with four cells of the fix added (release 1.2: routed again on the new tree; release 1.3: synthesized at 0.9375 ns and routed again with release 1.2's pins)
-     - The frozen layout with buffers added on the L2 nets, and the same four cells (releases 1.2 and 1.3: the same ECO on the release's base)
+     - Routed at RTL freeze, with four cells of the fix added (release 1.2: routed again on the new tree; release 1.3: synthesized at 0.9375 ns and routed again with release 1.2's pins; release 1.4: the same with spare cells and the revision field's tie cells)
+     - The frozen layout with buffers added on the L2 nets, and the same four cells (releases 1.2 to 1.4: the same ECO on the release's base)
 
 The snoop budgets apply to ``snp0_*`` and ``snp1_*`` inputs and responses
 alike. The L2, core and AHB-Lite budgets are the same in both revisions.

@@ -234,8 +234,53 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 8,854
      - :doc:`release_1_3`
+   * - Release 1.4, spare stage tries on release 1.3's netlist
+     - global route (try 3)
+     - -26.2 (flow)
+     - -95.0
+     - +10.1 (flow)
+     - 7
+     - n/a
+     - n/a
+     - :doc:`release_1_4`
+   * - Release 1.4, base at 1066.7 and 933.3 MHz (``cdu_r14``, ``cdu_r14_5600``), commit a8563bd
+     - whole sign-off
+     - +22.7 / +149.7
+     - 0
+     - +10.7
+     - 56
+     - 0
+     - 8,898
+     - :doc:`release_1_4`
+   * - Release 1.4, revision at 1066.7 and 933.3 MHz (``cdu_eco_r14``, ``cdu_eco_r14_5600``), commit a8563bd
+     - whole sign-off
+     - +19.0 / +125.2
+     - 0
+     - +10.4
+     - 0 in its bands
+     - 0
+     - 8,961
+     - :doc:`release_1_4`
+   * - Release 1.4, qualification of the metal-only ECO path, first change list
+     - routed, the flow's slack through the touched nets
+     - +100.2 (flow)
+     - n/a
+     - -22.1 (flow)
+     - n/a
+     - 0
+     - n/a
+     - :doc:`release_1_4`
+   * - Release 1.4, qualification (``cdu_metal_trial``), commit a8563bd
+     - whole sign-off
+     - +22.7
+     - 0
+     - +10.7
+     - n/a
+     - 0
+     - 8,898
+     - :doc:`release_1_4`
 
-The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision, the releases and release 1.3's builds are sign-off's; the others are the
+The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision, the releases and release 1.3's builds are sign-off's, as are release 1.4's whole sign-offs; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
 buffers; sign-off's cell area leaves out fill, decap and taps. The overflow of release 1.1's rows is that of the fix's incremental global route, and that of release 1.2's revision the edges of its own global route.
 

@@ -143,6 +143,42 @@ cdu_eco_r12,setup_slack_ns,0.061731
 cdu_eco_r12,synth_cells,51057
 cdu_eco_r12,timed_endpoints,40316
 cdu_eco_r12,wire_length_um,605554
+cdu_eco_r14,bench_cycles,4000
+cdu_eco_r14,bench_marks_per_cycle,2
+cdu_eco_r14,bench_outstanding_misses_peak,52
+cdu_eco_r14,bench_snoop_latency_max_cycles,5
+cdu_eco_r14,bench_snoop_lookups_per_cycle,2
+cdu_eco_r14,cell_area_um2,8960.98
+cdu_eco_r14,core_area_um2,18175.5
+cdu_eco_r14,die_area_um2,19020.7
+cdu_eco_r14,excepted_endpoints,240
+cdu_eco_r14,exceptions,10
+cdu_eco_r14,hold_slack_ns,0.010441
+cdu_eco_r14,max_delays_ns,14.9375
+cdu_eco_r14,period_ns,0.9375
+cdu_eco_r14,power_mw,75.4246
+cdu_eco_r14,setup_slack_ns,0.019014
+cdu_eco_r14,synth_cells,50795
+cdu_eco_r14,timed_endpoints,40832
+cdu_eco_r14,wire_length_um,591373
+cdu_eco_r14_5600,bench_cycles,4000
+cdu_eco_r14_5600,bench_marks_per_cycle,2
+cdu_eco_r14_5600,bench_outstanding_misses_peak,52
+cdu_eco_r14_5600,bench_snoop_latency_max_cycles,5
+cdu_eco_r14_5600,bench_snoop_lookups_per_cycle,2
+cdu_eco_r14_5600,cell_area_um2,8960.98
+cdu_eco_r14_5600,core_area_um2,18175.5
+cdu_eco_r14_5600,die_area_um2,19020.7
+cdu_eco_r14_5600,excepted_endpoints,240
+cdu_eco_r14_5600,exceptions,10
+cdu_eco_r14_5600,hold_slack_ns,0.010441
+cdu_eco_r14_5600,max_delays_ns,15.071
+cdu_eco_r14_5600,period_ns,1.071
+cdu_eco_r14_5600,power_mw,67.9077
+cdu_eco_r14_5600,setup_slack_ns,0.125184
+cdu_eco_r14_5600,synth_cells,50795
+cdu_eco_r14_5600,timed_endpoints,40832
+cdu_eco_r14_5600,wire_length_um,591373
 cdu_fix,bench_cycles,4000
 cdu_fix,bench_marks_per_cycle,2
 cdu_fix,bench_outstanding_misses_peak,52
@@ -161,6 +197,24 @@ cdu_fix,setup_slack_ns,0.069283
 cdu_fix,synth_cells,51057
 cdu_fix,timed_endpoints,39764
 cdu_fix,wire_length_um,597197
+cdu_metal_trial,bench_cycles,4000
+cdu_metal_trial,bench_marks_per_cycle,2
+cdu_metal_trial,bench_outstanding_misses_peak,52
+cdu_metal_trial,bench_snoop_latency_max_cycles,5
+cdu_metal_trial,bench_snoop_lookups_per_cycle,2
+cdu_metal_trial,cell_area_um2,8898.49
+cdu_metal_trial,core_area_um2,18175.5
+cdu_metal_trial,die_area_um2,19020.7
+cdu_metal_trial,excepted_endpoints,240
+cdu_metal_trial,exceptions,10
+cdu_metal_trial,hold_slack_ns,0.010654
+cdu_metal_trial,max_delays_ns,14.9375
+cdu_metal_trial,period_ns,0.9375
+cdu_metal_trial,power_mw,75.2853
+cdu_metal_trial,setup_slack_ns,0.02269
+cdu_metal_trial,synth_cells,50373
+cdu_metal_trial,timed_endpoints,40834
+cdu_metal_trial,wire_length_um,582492
 cdu_r12,bench_cycles,4000
 cdu_r12,bench_marks_per_cycle,2
 cdu_r12,bench_outstanding_misses_peak,52
@@ -179,3 +233,39 @@ cdu_r12,setup_slack_ns,0.067211
 cdu_r12,synth_cells,51057
 cdu_r12,timed_endpoints,40316
 cdu_r12,wire_length_um,596518
+cdu_r14,bench_cycles,4000
+cdu_r14,bench_marks_per_cycle,2
+cdu_r14,bench_outstanding_misses_peak,52
+cdu_r14,bench_snoop_latency_max_cycles,5
+cdu_r14,bench_snoop_lookups_per_cycle,2
+cdu_r14,cell_area_um2,8898.49
+cdu_r14,core_area_um2,18175.5
+cdu_r14,die_area_um2,19020.7
+cdu_r14,excepted_endpoints,240
+cdu_r14,exceptions,10
+cdu_r14,hold_slack_ns,0.010675
+cdu_r14,max_delays_ns,14.9375
+cdu_r14,period_ns,0.9375
+cdu_r14,power_mw,75.2853
+cdu_r14,setup_slack_ns,0.02269
+cdu_r14,synth_cells,50795
+cdu_r14,timed_endpoints,40832
+cdu_r14,wire_length_um,582378
+cdu_r14_5600,bench_cycles,4000
+cdu_r14_5600,bench_marks_per_cycle,2
+cdu_r14_5600,bench_outstanding_misses_peak,52
+cdu_r14_5600,bench_snoop_latency_max_cycles,5
+cdu_r14_5600,bench_snoop_lookups_per_cycle,2
+cdu_r14_5600,cell_area_um2,8898.49
+cdu_r14_5600,core_area_um2,18175.5
+cdu_r14_5600,die_area_um2,19020.7
+cdu_r14_5600,excepted_endpoints,240
+cdu_r14_5600,exceptions,10
+cdu_r14_5600,hold_slack_ns,0.010675
+cdu_r14_5600,max_delays_ns,15.071
+cdu_r14_5600,period_ns,1.071
+cdu_r14_5600,power_mw,67.7862
+cdu_r14_5600,setup_slack_ns,0.149717
+cdu_r14_5600,synth_cells,50795
+cdu_r14_5600,timed_endpoints,40832
+cdu_r14_5600,wire_length_um,582378
