@@ -1113,6 +1113,195 @@ reads the bit while the L2 holds ``l2_req_ready`` low. ``cdu_metal_trial``
 signs it off with the base's limits. The hand-off keeps release 1.3's
 function.
 
+Derivative in a lower outline
+=============================
+
+Release 1.5 is release 1.4 laid out again for the next die, whose taller
+load-store unit leaves Flurries-CDU a strip 5.67 um lower. Function, netlist,
+constraints, spare clusters, revision field, both bins and the floorplan
+revision are release 1.4's. Release 1.4 stays the hand-off for the present
+die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 28 20
+
+   * - Configuration
+     - Layout
+     - Limits
+     - Functional SDC
+   * - ``cdu_r15``
+     - release 1.5's base
+     - ``cdu_r15.limits.toml``
+     - ``cdu_6400_func.sdc``
+   * - ``cdu_eco_r15``
+     - release 1.5's revision
+     - ``cdu_eco.limits.toml``, then ``cdu_r15.limits.toml``
+     - ``cdu_eco_6400_func.sdc``
+   * - ``cdu_r15_5600``
+     - release 1.5's base
+     - ``cdu_r15_5600.limits.toml``
+     - ``cdu_func.sdc``
+   * - ``cdu_eco_r15_5600``
+     - release 1.5's revision
+     - ``cdu_eco.limits.toml``, then ``cdu_r15_5600.limits.toml``
+     - ``cdu_eco_func.sdc``
+   * - ``cdu_metal_r15``
+     - release 1.5's base after the qualification change
+     - ``cdu_r15.limits.toml``
+     - ``cdu_6400_func.sdc``
+
+The two limit files equal those of release 1.4's bins except for the outline
+goal, 17,109 to 17,110 um2.
+
+Lower outline
+-------------
+
+The outline is given by the top level of the next die, and for release 1.5
+it replaces the derivation of section Outline (6 to 1 at 50% starting
+utilization).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Die
+     - 337.068 by 56.430 um, 19,020.7 um2
+     - 337.068 by 50.760 um, 17,109.6 um2
+   * - Core
+     - 334.908 by 54.270 um, 201 rows
+     - 334.908 by 48.600 um, 180 rows
+   * - Aspect
+     - 5.97 to 1
+     - 6.64 to 1
+   * - Starting utilization
+     - 49.9%
+     - 55.8%
+   * - Placed utilization
+     - 55.7% at sign-off
+     - about 62.2%
+
+The starting figure counts release 1.4's synthesis with scan cells (7,849.7
+um2) and the macros (1,225.7 um2). The placed figure is release 1.4's placed
+cells at sign-off (8,898.5 um2) and the macros in the new core. The project's
+floorplan check takes these as release 1.5's bars: the die equal to the
+outline within 1 nm, the starting utilization within 1 point of 55.6% and
+the placed utilization within 2 points of 62.2%. The macro, pin region and
+scan rules of the check stay as they are.
+
+Macro row and bands
+-------------------
+
+The macro row stays one row of 16.8 um, so the bands north and south of it
+lose about 15% of their height. Each band's horizontal demand is read from
+the guides of release 1.4's global routes on M4 and M6, the layers that carry
+the long horizontal wires, as the largest count of guides across a gcell edge
+within each 10 um stretch of the strip (``scripts/band_tracks.tcl``). The
+base's L2 bus runs west under bank 0, and the revision's runs east under bank
+1, so both routes are read, and for each band and stretch the larger demand
+counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, beside the macro rows
+     - Tracks in release 1.4
+     - Peak demand, base
+     - Peak demand, revision
+     - Counted
+   * - South (18.65 um)
+     - 680
+     - 440 at x 261 um
+     - 460 at x 261 um
+     - 460
+   * - North (18.82 um)
+     - 686
+     - 458 at x 251 um
+     - 462 at x 251 um
+     - 462
+
+Both bands keep the same share of free tracks when their heights stand as
+their demands, so the south band takes 31.8 um x 460 / (460 + 462) = 15.87
+um of the 31.8 um beside the row. On whole rows that is 59 rows (15.93 um)
+south and 15.87 um north, which is the centred row that the floorplan step
+already places: the macro row stands at y 17.01 to 33.81 um. Each band then
+holds about 580 tracks on M4 and M6 and should keep about 20% of them free
+beside the banks.
+
+The middle region has no macro row, and there wires may cross the row's
+height as well, so it is judged over the whole column. Release 1.4's tightest
+column, at x 151 um, used 1,433 of 1,978 tracks in the revision, and in 180
+rows it keeps about 1,771 tracks, 19% free.
+
+The project's band check reads the global route of each release 1.5 layout
+in the same way and fails where a band beside the macro rows, or the whole
+column elsewhere, keeps less than 10% of its tracks free in any stretch.
+
+Pins and supply
+---------------
+
+Every ``core_*``, ``snp*`` and ``l2_*`` pin keeps release 1.4's x, layer,
+shape and order. The south pins keep their place and the north pins move
+down with the top edge. The 130 west pins keep release 1.4's order and are
+spread over the lower edge: each pin's height is scaled by 50.760 / 56.430
+and taken to the nearest M4 track, at least two tracks (96 nm) above the pin
+below it. The clock pins, 0.9 um either side of the centre line in release
+1.4, then stand 0.8 um either side of the new one, where the trunk starts.
+The revision's ECO takes its L2 pins from release 1.4's revision instead of
+placing them again.
+
+The project's pin check compares the base's pins with release 1.4's base and
+the revision's with release 1.4's revision: the same x, layer, shape and
+order on the north and south edges, and the same order of the west pins.
+
+The power grid is release 1.4's. The M9 straps keep their x, so each rail is
+fed at the same seven sites, 50 um apart, now on the centre line at y 25.38
+um, each taken as five points 4 um apart on the strap under its 16 um pad
+(y 17.38 to 33.38 um). The current is release 1.4's over shorter straps, so
+the drop should not rise.
+
+Spare clusters in the lower outline
+-----------------------------------
+
+The grid keeps its 14 columns 23.9 um apart and its three bands, now 16.2 um
+apart at heights of 9.18, 25.38 and 41.58 um. The same four middle sites lie
+in the macro rows and are left out, which leaves 38 clusters and 540 spare
+cells, about 0.9% of the placed cells. Within a column and band a cell lies
+at most 12.0 um and 8.1 um from its cluster, 14.4 um in all, and where a
+middle site is left out at most 20.1 um, within the 25 um target.
+
+Release 1.4's base ended its global route with 56 tracks of overflow on 53
+gcell edges, and 45 of its 46 congested gcells lie in one column at x 157 to
+159 um, from the south edge up to y 25 um. That column is the west edge of
+the L2 register band (the region that holds the registers next to the L2
+pins, 10 um either side of the die's centre line, x 158.5 to 178.5 um), where
+clusters c16 and c17 also stand (x 156.0 to 159.6 um). The reading rests on
+positions alone, and the spare trial on release 1.3's netlist ended with 7
+overflow tracks against 11 without spares. The middle region has no macro
+row, so the row's height does not relieve the column, which loses 10.4% of
+its rows.
+
+The first release 1.5 base is therefore built twice up to global route: with
+the clusters where the grid puts them, and with the grid's sites kept 4 um
+clear of the band's west edge (``SPARE_KEEPOUT``). The clusters and the
+band's width follow the reading of both. The revision's global route is run
+on that first base before the base goes on, because the revision cannot move
+a macro.
+
+Qualification in the lower outline
+----------------------------------
+
+The qualification change of release 1.4 (revision field 0x02, ``STATUS``
+bit 15 from a spare flop that registers an L2 request waiting on
+``l2_req_ready``) is made again on release 1.5's base with its own change
+list, and signed off as ``cdu_metal_r15`` with ``base_layers``, ``pins`` and
+``outline`` frozen against that base. A denser base leaves fewer tracks for a
+metal fix, which this measures. The list names each existing net by a
+register or a port on it where one is, so that a new synthesis cannot give a
+listed name another meaning unseen.
+
 Verification
 ============
 
