@@ -5,8 +5,13 @@ foreach name {DEF NETLIST SYNCHRONIZERS} {
     require_env $name
 }
 require_env FLOW_DIR directory
-require_env FLOW_UTILIZATION value
-require_env FLOW_ASPECT value
+if {[info exists target(outline)]} {
+    require_env FLOORPLAN_START value
+    require_env FLOORPLAN_PLACED value
+} else {
+    require_env FLOW_UTILIZATION value
+    require_env FLOW_ASPECT value
+}
 require_env OUT_DIR output
 
 read_kit_lefs
@@ -17,12 +22,28 @@ proc um {value} {
     expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# the flow's settings
-if {![string is double -strict $::env(FLOW_UTILIZATION)] || $::env(FLOW_UTILIZATION) != $target(utilization)} {
-    fail "the flow sets utilization %s, not %.1f" $::env(FLOW_UTILIZATION) $target(utilization)
-}
-if {![string is double -strict $::env(FLOW_ASPECT)] || $::env(FLOW_ASPECT) != $target(aspect)} {
-    fail "the flow sets aspect %s, not %.1f" $::env(FLOW_ASPECT) $target(aspect)
+# the flow's settings, or the top level's outline
+if {[info exists target(outline)]} {
+    set sizes [regexp -all -inline {\S+} $target(outline)]
+    lassign $sizes outline_width outline_height
+    if {[llength $sizes] != 2 || ![string is double -strict $outline_width] || ![string is double -strict $outline_height]
+        || $outline_width <= 0 || $outline_height <= 0} {
+        fail "FLOORPLAN_OUTLINE '%s' is not a width and a height in um" $target(outline)
+        finish
+    }
+    foreach {name value} [list FLOORPLAN_START $target(utilization) FLOORPLAN_PLACED $target(placed_utilization)] {
+        if {![string is double -strict $value]} {
+            fail "%s '%s' is not a utilization in percent" $name $value
+            finish
+        }
+    }
+} else {
+    if {![string is double -strict $::env(FLOW_UTILIZATION)] || $::env(FLOW_UTILIZATION) != $target(utilization)} {
+        fail "the flow sets utilization %s, not %.1f" $::env(FLOW_UTILIZATION) $target(utilization)
+    }
+    if {![string is double -strict $::env(FLOW_ASPECT)] || $::env(FLOW_ASPECT) != $target(aspect)} {
+        fail "the flow sets aspect %s, not %.1f" $::env(FLOW_ASPECT) $target(aspect)
+    }
 }
 
 # outline
@@ -31,7 +52,12 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
 report "die %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect
-if {abs($aspect / $target(aspect) - 1.0) > $target(aspect_tolerance)} {
+if {[info exists target(outline)]} {
+    set tolerance [expr {round($target(outline_tolerance) * $unit)}]
+    if {abs([$die dx] - round($outline_width * $unit)) > $tolerance || abs([$die dy] - round($outline_height * $unit)) > $tolerance} {
+        fail "die %.3f x %.3f um is not the outline %.3f x %.3f um" $die_width $die_height $outline_width $outline_height
+    }
+} elseif {abs($aspect / $target(aspect) - 1.0) > $target(aspect_tolerance)} {
     fail "aspect %.3f is not %.1f to 1" $aspect $target(aspect)
 }
 
@@ -89,6 +115,10 @@ report "core %.1f um2, macros %.1f um2, synthesized cells %.1f um2, placed cells
 report "utilization: starting %.2f%%, placed %.2f%%" $start_utilization $placed_utilization
 if {abs($start_utilization - $target(utilization)) > $target(utilization_tolerance)} {
     fail "starting utilization %.2f%% is not %.1f%%" $start_utilization $target(utilization)
+}
+if {[info exists target(placed_utilization)]
+    && abs($placed_utilization - $target(placed_utilization)) > $target(placed_utilization_tolerance)} {
+    fail "placed utilization %.2f%% is not %.1f%%" $placed_utilization $target(placed_utilization)
 }
 if {$unplaced} {
     fail "%d instances are not placed" $unplaced

@@ -207,9 +207,51 @@ dict for {cluster cells} $clusters {
                                     [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# A change list may name a net by port:NAME or REGISTER/PIN, and a cell by driver:REFERENCE, the cell that drives
+# such a net. They are found on this layout.
+proc find_object {kind name} {
+    foreach candidate [list $name [plain_name $name] [regsub -all {([][])} [plain_name $name] {\\\1}]] {
+        set object [$::block find$kind $candidate]
+        if {$object ne "NULL"} {
+            return $object
+        }
+    }
+    return NULL
+}
+
+proc reference_net {reference} {
+    if {[regexp {^port:(.+)$} $reference -> port]} {
+        set bterm [find_object BTerm $port]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "port $port is not on a net of the layout"
+        }
+        return [$bterm getNet]
+    }
+    regexp {^(.+)/([^/]+)$} $reference -> instance terminal
+    set inst [find_object Inst $instance]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+        error "$instance is no register of the layout"
+    }
+    set iterm [$inst findITerm $terminal]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "register pin $reference is on no net"
+    }
+    $iterm getNet
+}
+
+proc reference_driver {reference} {
+    set net [reference_net $reference]
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    if {[llength $drivers] != 1} {
+        error "$reference is driven by [llength $drivers] cells, not by one"
+    }
+    lindex $drivers 0
+}
+
 # change list
 # The last command on a pin is its state after the change. A spare counts as named by its own pins, and a
-# cluster's tie low also by its low net, which a change may use as a constant.
+# cluster's tie low also by its low net, which a change may use as a constant. The guards that may end a line
+# held on the base, where the change step checked them, so they are only read here.
 set changes [dict create]
 set named [dict create]
 if {$changed} {
@@ -221,10 +263,25 @@ if {$changed} {
         if {$line eq ""} continue
         set words [regexp -all -inline {\S+} $line]
         lassign $words command pin net
+        set guards [expr {$command eq "connect" ? [lrange $words 3 end] : {}}]
+        set keywords [lmap {keyword reference} $guards { set keyword }]
         set counts {connect 3 disconnect 2}
-        if {![dict exists $counts $command] || [llength $words] != [dict get $counts $command]
+        if {![dict exists $counts $command] || [llength $words] != [dict get $counts $command] + [llength $guards]
+            || [llength $guards] % 2 || [llength [lsearch -all -inline -not -regexp $keywords {^(after|before)$}]]
             || ![regexp {^(.+)/([^/]+)$} $pin -> instance terminal]} {
             fail "line %d of %s can't be parsed: %s" $number $::env(CHANGES) $line
+            close $file
+            finish
+        }
+        if {[catch {
+            if {[string match driver:* $instance]} {
+                set instance [[reference_driver [string range $instance 7 end]] getName]
+            }
+            if {[regexp {^port:|/} $net]} {
+                set net [[reference_net $net] getName]
+            }
+        } message]} {
+            fail "line %d of %s does not resolve: %s" $number $::env(CHANGES) $message
             close $file
             finish
         }

@@ -37,6 +37,7 @@ endef
 
 .PHONY: checks check-floorplan check-clock-slew check-slvt check-scan-shift check-xprop check-selftest
 .PHONY: check-spares check-spares-selftest
+.PHONY: check-pins check-pins-selftest
 
 checks: check-floorplan check-clock-slew check-slvt check-scan-shift check-xprop
 
@@ -48,6 +49,21 @@ check-floorplan:
 	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/floorplan/report.txt 2>&1
 	@grep -E '^(die|utilization|chain [0-9]+:)' $(CHECKS)/floorplan/report.txt || true
 	@$(call check_result,$(CHECKS)/floorplan/report.txt,passed,floorplan)
+
+# release 1.5 bars: the top level's outline in um, starting and placed utilization in percent
+# They replace the aspect and utilization settings, so they reach the check only when set.
+CHECK_FLOORPLAN_OUTLINE ?=
+CHECK_FLOORPLAN_START ?=
+CHECK_FLOORPLAN_PLACED ?=
+ifneq ($(CHECK_FLOORPLAN_OUTLINE),)
+check-floorplan: export FLOORPLAN_OUTLINE = $(CHECK_FLOORPLAN_OUTLINE)
+endif
+ifneq ($(CHECK_FLOORPLAN_START),)
+check-floorplan: export FLOORPLAN_START = $(CHECK_FLOORPLAN_START)
+endif
+ifneq ($(CHECK_FLOORPLAN_PLACED),)
+check-floorplan: export FLOORPLAN_PLACED = $(CHECK_FLOORPLAN_PLACED)
+endif
 
 # clock tree slew at every corner and mode of the final layout
 check-clock-slew:
@@ -133,6 +149,16 @@ check-spares:
 
 comma := ,
 
+# signal pins of the final layout against the same layout of the previous release
+CHECK_PINS_REFERENCE ?=
+
+check-pins:
+	@mkdir -p $(CHECKS)/pins
+	-DEF=$(CHECK_FINAL_DEF) REFERENCE_DEF=$(CHECK_PINS_REFERENCE) $(CHECK_TIMEOUT) tclsh scripts/check_pins.tcl \
+	    > $(CHECKS)/pins/report.txt 2>&1
+	@grep -E '^(reference|layout|north|south|west|other):' $(CHECKS)/pins/report.txt || true
+	@$(call check_result,$(CHECKS)/pins/report.txt,passed,pins)
+
 include scripts/eco_checks.mk
 
 # Each check runs on its bad input from tests/cases and must fail there with the expected report line.
@@ -158,6 +184,10 @@ check-selftest:
 	    CHECK_SYNTH_NETLIST=tests/cases/floorplan_bad.v CHECK_SYNCHRONIZERS=tests/cases/floorplan_bad_synchronizers.txt \
 	    CHECK_UTILIZATION=50 CHECK_ASPECT=6,'R180' 'planned north' 'holds synchronizer flop' 'no supply wiring on M8' \
 	    'l2 register u_l2_if.fill_seen_q is 40.1 um from the centre line')
+	$(call expect_failure,floorplan_outline,check-floorplan CHECK_PLACED_DEF=tests/cases/floorplan_bad.def \
+	    CHECK_SYNTH_NETLIST=tests/cases/floorplan_bad.v CHECK_SYNCHRONIZERS=tests/cases/floorplan_bad_synchronizers.txt \
+	    CHECK_FLOORPLAN_OUTLINE='337.068 50.760' CHECK_FLOORPLAN_START=55.6 CHECK_FLOORPLAN_PLACED=62.2,\
+	    'die 120.960 x 20.160 um is not the outline 337.068 x 50.760 um')
 	$(call expect_failure,clock_slew,check-clock-slew CHECK_FINAL_DEF=tests/cases/clock_slew_bad.def \
 	    CHECK_SDC_func=tests/cases/clock_slew_bad.sdc CHECK_MODES=func CHECK_CORNERS=slow,'limit 55.0 ps' 'FAIL: slew')
 	$(call expect_failure,slvt,check-slvt CHECK_FINAL_DEF=tests/cases/slvt_bad.def,'SLVT is 50.0% of 4 cells')
@@ -200,4 +230,34 @@ check-spares-selftest:
 	$(call expect_failure,spares_garbled,check-spares CHECK_FINAL_DEF=tests/cases/spare_eco.def \
 	    CHECK_SPARE_CHANGES=tests/cases/spare_changes_garbled.txt $(SPARE_CASE),'spare_changes_garbled.txt can')
 	$(call expect_failure,spares_missing,check-spares CHECK_FINAL_DEF=tests/cases/missing.def,'missing.def can')
+	$(call expect_pass,spares_named_good,check-spares CHECK_FINAL_DEF=tests/cases/spare_eco.def \
+	    CHECK_SPARE_CHANGES=tests/cases/metal_changes_named_spare.txt $(SPARE_CASE))
+	$(call expect_failure,spares_named,check-spares CHECK_FINAL_DEF=tests/cases/spare_eco.def \
+	    CHECK_SPARE_CHANGES=tests/cases/metal_changes_named_spare_bad.txt $(SPARE_CASE),'where line 8 connects it to reg_c_q')
+	$(call expect_failure,spares_named_unresolved,check-spares CHECK_FINAL_DEF=tests/cases/spare_eco.def \
+	    CHECK_SPARE_CHANGES=tests/cases/metal_changes_named_spare_unresolved.txt $(SPARE_CASE),'logic_0 is no register of the layout')
 	@echo "selftest: the spare check failed on each bad input"
+
+# The layout's pin section is checked against the previous release's, written small by tests/cases/pin_cases.py.
+PIN_CASE = CHECK_PINS_REFERENCE=tests/cases/pins_reference.def
+
+check-pins-selftest:
+	@mkdir -p $(SELFTEST)
+	$(call expect_pass,pins_good,check-pins CHECK_FINAL_DEF=tests/cases/pins_good.def $(PIN_CASE))
+	$(call expect_failure,pins_l2_moved,check-pins CHECK_FINAL_DEF=tests/cases/pins_l2_moved.def $(PIN_CASE),\
+	    'south pin l2_req_data[1] spans x 66.000 to 66.024 um$(comma) the reference 65.952 to 65.976 um')
+	$(call expect_failure,pins_layer,check-pins CHECK_FINAL_DEF=tests/cases/pins_layer.def $(PIN_CASE),\
+	    'pin snp0_valid is on M7$(comma) the reference on M5')
+	$(call expect_failure,pins_swapped,check-pins CHECK_FINAL_DEF=tests/cases/pins_swapped.def $(PIN_CASE),\
+	    'west pin 6 from the south is clk_fabric$(comma) the reference has clk_mesh' 'west: 2 of 12 pins out of')
+	$(call expect_failure,pins_missing,check-pins CHECK_FINAL_DEF=tests/cases/pins_missing.def $(PIN_CASE),\
+	    'pin core_note_valid of the reference is missing from the layout')
+	$(call expect_failure,pins_north_off,check-pins CHECK_FINAL_DEF=tests/cases/pins_north_off.def $(PIN_CASE),\
+	    'north pin core_cmd_ready is not on the top edge')
+	$(call expect_failure,pins_no_section,check-pins CHECK_FINAL_DEF=tests/cases/pins_no_section.def $(PIN_CASE),\
+	    'pins_no_section.def has no PINS section')
+	$(call expect_failure,pins_garbled,check-pins CHECK_FINAL_DEF=tests/cases/pins_garbled.def $(PIN_CASE),\
+	    'pins_garbled.def line 77$(comma) pin snp0_addr[0] can')
+	$(call expect_failure,pins_missing_def,check-pins CHECK_FINAL_DEF=tests/cases/missing.def $(PIN_CASE),'missing.def can')
+	$(call expect_failure,pins_no_reference,check-pins CHECK_FINAL_DEF=tests/cases/pins_good.def,'REFERENCE_DEF is not set')
+	@echo "selftest: the pin check failed on each bad input"

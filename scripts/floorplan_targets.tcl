@@ -4,6 +4,15 @@ set target(aspect_tolerance) 0.02
 set target(utilization) 50.0
 set target(utilization_tolerance) 1.0
 
+# Release 1.5 takes its outline (width and height in um) and its starting and placed utilization from the top level, in place of the aspect and utilization above.
+if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
+    set target(outline) $::env(FLOORPLAN_OUTLINE)
+    set target(outline_tolerance) 0.001
+    set target(utilization) [lindex [array get ::env FLOORPLAN_START] 1]
+    set target(placed_utilization) [lindex [array get ::env FLOORPLAN_PLACED] 1]
+    set target(placed_utilization_tolerance) 2.0
+}
+
 # macros
 # Pins of the directory macro are on its west edge, so a pair is MY then R0 from west to east.
 set target(macro_master) fakeregfile_32x46

@@ -20,7 +20,17 @@ proc release {objects} {
 }
 
 # change list
+# A line is "connect INSTANCE/PIN NET" or "disconnect INSTANCE/PIN", and # starts a comment. NET is the name of a net,
+# the name of a new net for an output, port:NAME for the net of a port, or REGISTER/PIN for the net on a pin of a
+# sequential cell. INSTANCE may also be driver:REFERENCE, the one cell that drives the net of such a port or pin.
+# A connect line that names an existing net by its name may end in guards, "after REFERENCE" and "before REFERENCE".
+# A guard holds when the net, through buffers and pairs of inverters, is on the pin or port itself, or is the output
+# (after) or an input (before) of one logic cell that reaches the pin or port through buffers and inverters.
+# Every reference and guard is resolved on the start database, before any line is applied. A list that uses any of
+# them is held to them: each existing net that it names by name must have no register or port on it, and needs a
+# guard, unless all its pins are on spares.
 set lines {}
+set named_list 0
 set file [open $::env(CHANGES)]
 set number 0
 foreach line [split [read $file] "\n"] {
@@ -29,17 +39,85 @@ foreach line [split [read $file] "\n"] {
     if {$line eq ""} continue
     set words [regexp -all -inline {\S+} $line]
     lassign $words command pin net
-    if {!(($command eq "connect" && [llength $words] == 3) || ($command eq "disconnect" && [llength $words] == 2))
+    set guards [lrange $words 3 end]
+    set keywords [lmap {keyword reference} $guards { set keyword }]
+    if {!(($command eq "connect" && [llength $words] >= 3 && [llength $guards] % 2 == 0)
+            || ($command eq "disconnect" && [llength $words] == 2))
+            || [llength [lsearch -all -inline -not -regexp $keywords {^(after|before)$}]]
             || ![regexp {^(.+)/([^/]+)$} $pin -> inst_name pin_name]} {
         refuse $number "can't read '$line'"
         continue
     }
-    lappend lines [list $number $command $inst_name $pin_name $net]
+    if {[llength $guards] || [is_reference $net] || [string match driver:* $inst_name]} {
+        set named_list 1
+    }
+    lappend lines [list $number $command $inst_name $pin_name $net $guards]
 }
 close $file
 if {![llength $lines] && ![llength $errors]} {
     refuse $number "no change in $::env(CHANGES)"
 }
+
+# references and guards, on the start database before any line is applied
+set resolved {}
+foreach entry $lines {
+    lassign $entry number command inst_name pin_name net_name guards
+    if {[string match driver:* $inst_name]} {
+        if {[catch {reference_driver [string range $inst_name 7 end]} inst]} {
+            refuse $number $inst
+            continue
+        }
+        puts "line $number: $inst_name is [$inst getName] ([[$inst getMaster] getName])"
+        set inst_name [$inst getName]
+    }
+    if {[is_reference $net_name]} {
+        if {[llength $guards]} {
+            refuse $number "a guard follows only a net named by its name, not $net_name"
+            continue
+        }
+        if {[catch {reference_net $net_name} net]} {
+            refuse $number $net
+            continue
+        }
+        puts "line $number: $net_name is on net [$net getName]"
+        set net_name [$net getName]
+    } elseif {$command eq "connect" && $named_list} {
+        set net [find_named Net $net_name]
+        if {$net eq "NULL"} {
+            if {[llength $guards]} {
+                refuse $number "guarded net $net_name is not in the start database"
+                continue
+            }
+        } else {
+            set on_spares [expr {![llength [$net getBTerms]]
+                && ![llength [lmap iterm [$net getITerms] { expr {[is_spare [$iterm getInst]] ? [continue] : 1} }]]}]
+            set on_net [registers_and_ports $net]
+            if {[llength $on_net] && !$on_spares} {
+                refuse $number "$net_name must be named by a register pin or port on it: [lrange $on_net 0 3]"
+                continue
+            }
+            if {![llength $guards] && !$on_spares} {
+                refuse $number "$net_name has no register or port on it and needs a guard"
+                continue
+            }
+            set failed 0
+            foreach {direction reference} $guards {
+                if {[catch {guard_holds $net $direction $reference} holds]} {
+                    refuse $number "guard $direction $reference: $holds"
+                    set failed 1
+                } elseif {!$holds} {
+                    refuse $number "$net_name is not within one cell $direction $reference"
+                    set failed 1
+                } else {
+                    puts "line $number: $net_name is $direction $reference"
+                }
+            }
+            if {$failed} continue
+        }
+    }
+    lappend resolved [list $number $command $inst_name $pin_name $net_name]
+}
+set lines $resolved
 
 # each line checked and applied in order, so that a net made by an output serves the inputs below it
 set touched {}

@@ -19,6 +19,134 @@ proc find_named {kind name} {
     return NULL
 }
 
+# A net can be named by a port (port:NAME) or by a pin of a register (INSTANCE/PIN), whose names outlive a new
+# synthesis, and a cell by the one that drives such a net (driver:REFERENCE). Each raises an error that names what
+# did not resolve.
+proc is_reference {name} {
+    regexp {^port:|/} $name
+}
+
+proc reference_net {reference} {
+    if {[regexp {^port:(.+)$} $reference -> port_name]} {
+        set bterm [find_named BTerm $port_name]
+        if {$bterm eq "NULL"} {
+            error "no port $port_name"
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            error "port $port_name has no net"
+        }
+        return $net
+    }
+    if {![regexp {^(.+)/([^/]+)$} $reference -> inst_name pin_name]} {
+        error "'$reference' is neither port:NAME nor INSTANCE/PIN"
+    }
+    set inst [find_named Inst $inst_name]
+    if {$inst eq "NULL"} {
+        error "no register $inst_name"
+    }
+    if {![[$inst getMaster] isSequential]} {
+        error "$inst_name is a [[$inst getMaster] getName], not a register"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        error "no signal pin $pin_name on register $inst_name ([[$inst getMaster] getName])"
+    }
+    if {[$iterm getNet] eq "NULL"} {
+        error "register pin $reference has no net"
+    }
+    $iterm getNet
+}
+
+proc reference_driver {reference} {
+    set net [reference_net $reference]
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }]
+    set ports [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? [continue] : [$bterm getName]} }]
+    if {[llength $drivers] != 1 || [llength $ports]} {
+        error "[$net getName] on $reference is driven by [llength $drivers] cells and [llength $ports] ports,\
+            not by one cell"
+    }
+    lindex $drivers 0
+}
+
+# registers and ports on a net itself
+proc registers_and_ports {net} {
+    set found [lmap bterm [$net getBTerms] { expr {"port:[$bterm getName]"} }]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
+}
+
+proc is_repeater {inst} {
+    expr {![$inst isBlock] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]}
+}
+
+# A walk upstream (after) enters a cell by an output and leaves it by its inputs, downstream (before) the other way.
+proc walk_sides {direction} {
+    expr {$direction eq "after" ? {Output Input} : {Input Output}}
+}
+
+proc nets_beyond {inst side} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm is${side}Signal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# Nets joined to a net by buffers and inverters, each with its inversion from the net (0 or 1). The layout adds and
+# removes repeaters on every placement, so a guard looks through them.
+proc repeater_tree {net direction} {
+    lassign [walk_sides $direction] enter leave
+    set found [dict create $net 0]
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![is_repeater $inst] || ![$iterm is${enter}Signal]} continue
+            set inversion [expr {[dict get $found $current] ^ [string match *INV* [[$inst getMaster] getName]]}]
+            foreach next [nets_beyond $inst $leave] {
+                if {![dict exists $found $next]} {
+                    dict set found $next $inversion
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# A guard holds when the net is on the register pin or port, or is the output (after) or an input (before) of one
+# logic cell that has the pin or port on its other side. On the net's side an odd number of inverters fails the
+# guard, because an inverted copy of the net would otherwise pass for it.
+proc guard_holds {net direction reference} {
+    lassign [walk_sides $direction] enter leave
+    set target [reference_net $reference]
+    set near [repeater_tree $net $direction]
+    if {[dict exists $near $target] && ![dict get $near $target]} {
+        return 1
+    }
+    dict for {current inversion} $near {
+        if {$inversion} continue
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {[is_repeater $inst] || [[$inst getMaster] isSequential] || ![$iterm is${enter}Signal]} continue
+            foreach next [nets_beyond $inst $leave] {
+                if {[dict exists [repeater_tree $next $direction] $target]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # every cell, fill included, with master, place, orientation and status
 proc cell_snapshot {} {
     set cells {}

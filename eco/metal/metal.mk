@@ -60,7 +60,7 @@ endef
 
 $(eval $(call layout_metal,metal-trial,$(METAL)/layout,$(METAL_BASE),eco/metal/changes.txt))
 
-# The change step must refuse every line of its bad list with its own message, and the guard a layout whose cells moved.
+# The change step must refuse every line of its bad lists with its own message, and the guard a layout whose cells moved.
 .PHONY: metal-selftest
 
 metal-selftest: $(METAL_BASE:.odb=.def)
@@ -76,6 +76,21 @@ metal-selftest: $(METAL_BASE:.odb=.def)
 	    grep -q -F -- "$$line" $(METAL)/selftest/change.log || { echo "FAIL: the change step did not report '$$line'"; exit 1; }; \
 	done
 	@test ! -e $(METAL)/selftest/change.odb || { echo "FAIL: the change step wrote a database from a bad list"; exit 1; }
+	@if IN=$(METAL_BASE) CHANGES=tests/cases/metal_changes_named_bad.txt TOUCHED=$(METAL)/selftest/named_touched_nets.txt \
+	    SUMMARY=$(METAL)/selftest/named_change.txt OUT=$(METAL)/selftest/named_change.odb \
+	    $(LAYOUT) eco/metal/apply.tcl > $(METAL)/selftest/named_change.log 2>&1; then \
+	    echo "FAIL: the change step took tests/cases/metal_changes_named_bad.txt"; exit 1; fi
+	@for line in "line 2: no register u_l2_if.out_valid" "g_tie.u_tie is a TIELOx1_ASAP7_75t_R, not a register" \
+	    "line 4: _031299_ is not within one cell after u_cdc.acc_addr" \
+	    "line 5: _039444_ is not within one cell before u_cdc.response_rdata" "line 6: _020383_ has no register or port on it" \
+	    "line 7: spare_c10_flop0_scan must be named by a register pin or port on it: spare_c10_flop0/QN" \
+	    "line 8: no port no_such_port" "line 9: no signal pin Q on register u_l2_if.out_valid_q" \
+	    "line 10: a guard follows only a net named by its name" "line 11: l2_req_ready on port:l2_req_ready is driven by 0 cells" \
+	    "line 12: guarded net metal_selftest_new is not in the start database" "line 13: can't read" \
+	    "line 14: _011094_ is not within one cell before u_bank0.x_history_hit" "nothing written"; do \
+	    grep -q -F -- "$$line" $(METAL)/selftest/named_change.log || { echo "FAIL: the change step did not report '$$line'"; exit 1; }; \
+	done
+	@test ! -e $(METAL)/selftest/named_change.odb || { echo "FAIL: the change step wrote a database from a bad list"; exit 1; }
 	@if tclsh eco/metal/instances.tcl tests/cases/eco_base.def tests/cases/eco_moved.def > $(METAL)/selftest/instances.txt; then \
 	    echo "FAIL: the guard took a layout with moved cells"; exit 1; fi
 	@for line in "changed hold101" "changed u_l2_if._102_" "changed u_l2_if._103_" "added split1" "removed FILLER_0_1" "11 cells differ"; do \
