@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review, and S1 to S5 from a second reading
 of the plan. M1 to M4 are counterexamples of the protocol and pipeline
-models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, E1 to E3 from a review of the floorplan revision, C1 to C5 from a review of release 1.2's clock tree plan, G1 to G5 from a review of the 1066.7 MHz speed grade, and K1 to K4 from a review of the spare cells and the metal-only ECO path. The
+models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, E1 to E3 from a review of the floorplan revision, C1 to C5 from a review of release 1.2's clock tree plan, G1 to G5 from a review of the 1066.7 MHz speed grade, K1 to K4 from a review of the spare cells and the metal-only ECO path, and D1 to D4 from a review of the lower outline of release 1.5. The
 plan or the design was fixed for each finding, and the table gives the test
 or run that covers each fix. Bench runs and case names are those of the top-level
 testbench, and the protocol and pipeline models are described in
@@ -221,6 +221,26 @@ testbench, and the protocol and pipeline models are described in
      - low
      - On a layout after a metal-only change the check takes the change list, and holds that exactly the listed spares are connected and every other spare is still tied.
      - The spare check on ``cdu_metal_trial`` with ``eco/metal/changes.txt``, and its self-test with a list that names a spare the layout did not connect.
+   * - D1
+     - The plan compared release 1.5's north and south pins with release 1.4's base. The revision's 196 ``l2_*`` pins stand on the eastern quarter (x 252.8 to 337 um), where the base has them on the western quarter, so the check fails every one of them on ``cdu_eco_r15``, and on the base alone it leaves the revision's L2 pins compared with nothing while the ECO places them again by script.
+     - high
+     - The base's pins are compared with release 1.4's base and the revision's with release 1.4's revision (x, layer, shape, order), and the revision's ECO takes its L2 pin shapes from release 1.4's revision.
+     - The project's pin check in the layout checks of ``cdu_r15`` and ``cdu_eco_r15``, and its self-test, which fails on a pin moved by one track.
+   * - D2
+     - The macro row's height was to be set from release 1.4's base's global route. The base's L2 bus runs west under bank 0's south band and the revision's east under bank 1's, and the revision cannot move a macro, so a row placed for the base alone could only be mended by building and signing off the base again.
+     - high
+     - Both of release 1.4's global routes are read, and for each band and stretch the larger demand counts. The revision's global route is run on the first release 1.5 base before that base goes on.
+     - The band figures of both release 1.4 layouts in *Flurries-CDU specification*, section Derivative in a lower outline, the revision's global route on the first base in the record of the lower outline's first builds, and the band check on both release 1.5 layouts.
+   * - D3
+     - The plan said two spare clusters put 45 of release 1.4's 56 overflow tracks in one column. The record says 45 of 46 congested gcells lie there, that the reading rests on positions alone, and that the spare trial ended with 7 overflow tracks against 11 without spares. The column has no macro row, so the row's height cannot relieve it.
+     - medium
+     - The plan quotes the record, and the first build is read at global route with and without clusters at the L2 register band's west edge before the clusters are placed for good.
+     - The two global routes of the first release 1.5 base, recorded with the lower outline's first builds, and the overflow target of at most 56 tracks.
+   * - D4
+     - The requirements ask for 6 to 1 at 50% starting utilization. Release 1.5 is 6.64 to 1, about 55.6% at the start and 62.2% placed, and the plan reused release 1.4's floorplan check, whose bars follow the 6 to 1 derivation.
+     - low
+     - The specification states that the outline is the top level's for the next die and replaces the derivation for release 1.5, and gives the floorplan check's bars for it.
+     - The floorplan check with release 1.5's bars on each release 1.5 layout, and its self-test on a layout of another outline.
 
 Three points were noted without a fault. The kit's behavioural model of the
 macro does not compile and ORs each write into the old word, so the project

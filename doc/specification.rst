@@ -1290,6 +1290,28 @@ band's width follow the reading of both. The revision's global route is run
 on that first base before the base goes on, because the revision cannot move
 a macro.
 
+Read at global route, the first base ended with 85 tracks of overflow and
+45 of its 79 congested gcells in the same column, with the clusters where
+the grid puts them. With the sites kept clear of the edge, c16 and c17 stood
+at x 152 um and the route ended with 116 tracks and 61 gcells in the column,
+so the clusters are not its cause, and they stay on the grid. The placement
+shows the cause: 93 of the 243 L2 registers stood in the first um of the
+band, where the base's L2 pins to the west draw them, and every wire into
+them crosses that column. During global placement the band's first 6 um are
+therefore held at half density (``L2_BAND_EDGE``), which spreads the
+registers over the band. The limit is removed after global placement, since
+the tree's taps may stand there. On that base the route ends with 45 tracks
+of overflow, 3 of its 44 congested gcells in the column. Limits of 3 um at
+40% and 10 um at 45% spread the registers as much, yet kept 38 and 50 gcells
+in the column, so the figure also rests on the draw of the placement.
+
+The revision's global route on the first base ended with 58 tracks of
+overflow, 50 of them in the south band at x 245 to 254 um, where the L2
+wires turn into their pins under bank 1. On the base with the band's edge
+limited it ended with 23. Moving the macro row one row north for a wider
+south band raised the base's own overflow to 456 tracks, so the row stays
+centred as derived above.
+
 Qualification in the lower outline
 ----------------------------------
 
@@ -1301,6 +1323,18 @@ list, and signed off as ``cdu_metal_r15`` with ``base_layers``, ``pins`` and
 metal fix, which this measures. The list names each existing net by a
 register or a port on it where one is, so that a new synthesis cannot give a
 listed name another meaning unseen.
+
+In the list a net is named by a port (``port:l2_req_ready``) or by a
+register's pin (``u_cdc.acc_addr[4]$_SDFFE_PP0P_/QN``, as the layout names
+the register) where one is on it. A net with no register or port on it keeps
+its name from synthesis, followed by guards that name the register pins or
+ports one logic cell before or after it (``after``, ``before``), and a cell
+whose output is to move is named as the driver of a register's input
+(``driver:``). The ECO stage resolves every name and guard on the base before
+it changes anything, and stops on a name that resolves to no net, to a cell
+that is no register, or to a net that its guards do not reach. The guards
+narrow a name's meaning but do not prove it, which sign-off's equivalence
+still does.
 
 Verification
 ============

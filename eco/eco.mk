@@ -20,11 +20,11 @@ $(1)-trial: $(2)/3_global_route.odb $(2)/trial_congestion.png
 	    $(2)/1_pins.log $(2)/2_repeaters.log $(2)/3_global_route.log
 
 # pins
-$(2)/1_pins.stamp: $(3) FORCE
-	$$(call stamp,$$< $(ECO_COMMON) eco/pins.tcl,)
+$(2)/1_pins.stamp: $(3) $(ECO_PIN_INPUTS$(4)) FORCE
+	$$(call stamp,$$< $(ECO_COMMON) eco/pins.tcl $(ECO_PIN_INPUTS$(4)),$(ECO_PIN_SETTINGS$(4)))
 
 $(2)/1_pins.odb: $(2)/1_pins.stamp
-	$(call eco_env,$(5)) IN=$(3) OUT=$$@ $(LAYOUT) eco/pins.tcl > $(2)/1_pins.log 2>&1
+	$(call eco_env,$(5)) $(ECO_PIN_SETTINGS$(4)) IN=$(3) OUT=$$@ $(LAYOUT) eco/pins.tcl > $(2)/1_pins.log 2>&1
 
 # L2 nets and their repeaters
 $(2)/2_repeaters.stamp: $(2)/1_pins.odb FORCE
@@ -82,6 +82,11 @@ $(1)-layout-image: $(2)/layout.png
 $(2)/layout.png: $(2)/final.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(GDS_LEFS)" DEF=$$< IMAGE=$$(abspath $$@) KEEP_CELLS='l2_repeater*' KEEP_PORTS='l2_*' \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(2)/layout_image.log 2>&1
+
+$(2)/layout_spares.png: $(2)/final.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(GDS_LEFS)" DEF=$$< IMAGE=$$(abspath $$(@:.png=.new.png)) KEEP_CELLS='l2_repeater*' KEEP_PORTS='l2_*' \
+	    MARK_CELLS='spare_*' openroad -no_init -no_splash -threads $(THREADS) -exit flow/layout_image.tcl > $(2)/layout_spares.log 2>&1
+	mv $$(@:.png=.new.png) $$@
 endef
 
 $(eval $(call eco_layout,eco,$(ECO),$(ECO_BASE_ODB),,$(ECO_FUNC_SDC)))

@@ -53,8 +53,38 @@ if {$last_centre + $width / 2.0 > [$die xMax] - 2 * $unit} {
     error "the pins reach past the eastern quarter's corner keep-out"
 }
 
+# A revision of another layout's outline takes its pins from that layout's revision (L2_PINS_FROM, its DEF), so that
+# the top level's L2 slice meets the same pins.
+set given {}
+if {[info exists ::env(L2_PINS_FROM)] && $::env(L2_PINS_FROM) ne ""} {
+    set file [open $::env(L2_PINS_FROM)]
+    set section 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^PINS } $line]} {
+            set section 1
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        } elseif {$section && [regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+        } elseif {$section && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> given_layer x1 y1 x2 y2]} {
+        } elseif {$section && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y] && [string match l2_* $name]} {
+            if {$given_layer ne [$layer getName] || $x2 - $x1 != $width || $y2 - $y1 != $height || $y + $y1 != [$die yMin]} {
+                error "port $name of $::env(L2_PINS_FROM) differs from the base in layer or shape, or is off the south edge"
+            }
+            dict set given $name [expr {$x + ($x1 + $x2) / 2}]
+        }
+    }
+    close $file
+    if {[dict size $given] != [llength $pins]} {
+        error "$::env(L2_PINS_FROM) has [dict size $given] l2 pins, the base [llength $pins]"
+    }
+    puts "revision: pins taken from $::env(L2_PINS_FROM)"
+}
+
 foreach pin $pins {
     set name [lindex $pin 1]
+    if {[dict size $given]} {
+        set centre [dict get $given $name]
+    }
     place_pin -pin_name $name -layer [$layer getName] -placed_status \
         -location [list [expr {$centre / double($unit)}] [expr {([$die yMin] + $height / 2.0) / $unit}]] \
         -pin_size [list [expr {$width / double($unit)}] [expr {$height / double($unit)}]]

@@ -83,7 +83,12 @@ set halo 1.0
 set mouth 4.0
 set macro_width 6.08
 set macro_height 16.8
-set macro_y [expr {$core_y + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
+# The row is centred unless the layout gives the south band's height in rows (MACRO_SOUTH_ROWS).
+if {[info exists ::env(MACRO_SOUTH_ROWS)] && $::env(MACRO_SOUTH_ROWS) ne ""} {
+    set macro_y [expr {$core_y + $::env(MACRO_SOUTH_ROWS) * $row_height}]
+} else {
+    set macro_y [expr {$core_y + round(($core_height - $macro_height) / 2.0 / $row_height) * $row_height}]
+}
 foreach bank {bank0 bank1} {
     set macros [macros_of u_$bank]
     if {[llength $macros] != 6} {
@@ -182,14 +187,24 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
 
 # pins of an earlier layout
 # The placer's choice within each region follows the netlist, so a layout that must keep another's pins (PINS_FROM, that layout's DEF) then takes every signal pin's layer and shape from it.
+# In a lower outline (PINS_FOLLOW_OUTLINE) the north pins keep their distance from the top edge, and the west pins are
+# scaled with the edge's height onto the nearest track, at least two tracks apart, so that they keep their order.
+set follow [expr {[info exists ::env(PINS_FOLLOW_OUTLINE)] && $::env(PINS_FOLLOW_OUTLINE) ne ""}]
 if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
     set tech [ord::get_db_tech]
     set file [open $::env(PINS_FROM)]
     set section 0
     set copied {}
+    set west_pins {}
     while {[gets $file line] >= 0} {
         if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != $unit} {
             error "$::env(PINS_FROM) has $units units a micron, the block $unit"
+        }
+        if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> from_x0 from_y0 from_x1 from_y1]} {
+            if {$follow && ($from_x0 != [$die xMin] || $from_y0 != [$die yMin] || $from_x1 != [$die xMax])} {
+                error "$::env(PINS_FROM) has another width or origin than the block"
+            }
+            continue
         }
         if {[regexp {^PINS } $line]} {
             set section 1
@@ -209,6 +224,18 @@ if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
         if {$bterm eq "NULL"} {
             error "pin $name of $::env(PINS_FROM) is not a port of the block"
         }
+        if {$follow} {
+            if {![info exists from_y1]} {
+                error "$::env(PINS_FROM) gives no die area ahead of its pins"
+            }
+            if {$y + $y2 == $from_y1} {
+                set y [expr {$y - ($from_y1 - [$die yMax])}]
+            } elseif {$x + $x1 == $from_x0} {
+                lappend west_pins [list $y $name $layer $x $x1 $y1 $x2 $y2]
+            } elseif {$y + $y1 != $from_y0} {
+                error "pin $name of $::env(PINS_FROM) is on no north, west or south edge"
+            }
+        }
         foreach bpin [$bterm getBPins] {
             odb::dbBPin_destroy $bpin
         }
@@ -218,6 +245,31 @@ if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
         dict set copied $name 1
     }
     close $file
+    if {[llength $west_pins]} {
+        set layer [lindex $west_pins 0 2]
+        lassign [[$block findTrackGrid [$tech findLayer $layer]] getGridPatternY 0] origin count pitch
+        set scale [expr {double([$die yMax] - [$die yMin]) / ($from_y1 - $from_y0)}]
+        set last ""
+        foreach pin [lsort -integer -index 0 $west_pins] {
+            lassign $pin y name layer x x1 y1 x2 y2
+            set track [expr {round(($from_y0 + ($y - $from_y0) * $scale - $origin) / double($pitch))}]
+            if {$last ne "" && $track < $last + 2} {
+                set track [expr {$last + 2}]
+            }
+            set last $track
+            set y [expr {$origin + $track * $pitch}]
+            if {$y + $y1 < [$die yMin] || $y + $y2 > [$die yMax]} {
+                error "west pin $name falls off the edge at y $y"
+            }
+            set bterm [$block findBTerm $name]
+            set bpin [lindex [$bterm getBPins] 0]
+            odb::dbBPin_destroy $bpin
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+            $bpin setPlacementStatus PLACED
+        }
+        puts "pins: [llength $west_pins] west pins spread over the edge in their order"
+    }
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $copied [$bterm getName]]} {
             error "port [$bterm getName] has no pin in $::env(PINS_FROM)"

@@ -39,7 +39,7 @@ set unit [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set half_band [expr {round(10.0 * $unit)}]
+set half_band [expr {round([expr {[info exists ::env(L2_BAND_HALF_WIDTH)] ? $::env(L2_BAND_HALF_WIDTH) : 10.0}] * $unit)}]
 set region [odb::dbRegion_create $block l2_registers]
 odb::dbBox_create $region [expr {$centre - $half_band}] [$core yMin] [expr {$centre + $half_band}] [$core yMax]
 $region setRegionType INCLUSIVE
@@ -48,9 +48,26 @@ set l2_registers [l2_registers]
 foreach inst $l2_registers {
     $group addInst $inst
 }
-puts "l2 registers: [llength $l2_registers] held within 10 um of the centre line"
+puts [format "l2 registers: %d held within %.1f um of the centre line" [llength $l2_registers] [expr {$half_band / double($unit)}]]
+
+# The registers are drawn towards the pins of the base's L2 bus, so they pile up at the band's west edge, and every
+# wire into them crosses that one column. A density limit over the edge's first um (L2_BAND_EDGE, width in um and
+# percent) spreads them into the band. It serves global placement alone, since the tree's taps may later stand there.
+set edge_blockages {}
+if {[info exists ::env(L2_BAND_EDGE)] && $::env(L2_BAND_EDGE) ne ""} {
+    lassign $::env(L2_BAND_EDGE) edge_width edge_density
+    set west [expr {($centre - $half_band) / double($unit)}]
+    set before [$block getBlockages]
+    create_blockage -region [list $west [expr {[$core yMin] / double($unit)}] [expr {$west + $edge_width}] \
+        [expr {[$core yMax] / double($unit)}]] -max_density $edge_density
+    set edge_blockages [lmap blockage [$block getBlockages] { expr {$blockage in $before ? [continue] : $blockage} }]
+    puts [format "l2 band: density at most %s%% over x %.2f to %.2f um" $edge_density $west [expr {$west + $edge_width}]]
+}
 
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+foreach blockage $edge_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # spare clusters, ahead of the stitching that takes their flops
 if {[info exists ::env(SPARE_PITCH)]} {

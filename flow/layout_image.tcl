@@ -33,4 +33,40 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-save_image -resolution 0.25 $::env(IMAGE)
+if {![info exists ::env(MARK_CELLS)] || $::env(MARK_CELLS) eq ""} {
+    save_image -resolution 0.25 $::env(IMAGE)
+} else {
+    # cells of MARK_CELLS, grouped by name up to the last underscore (spare_c16_inv0 is in spare_c16)
+    set marked {}
+    set east {}
+    set south {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach pattern $::env(MARK_CELLS) {
+            if {![string match $pattern $name]} continue
+            lappend marked $name
+            regsub {_[^_]*$} $name {} group
+            dict lappend east $group [[$inst getBBox] xMax]
+            dict lappend south $group [[$inst getBBox] yMin]
+            break
+        }
+    }
+    if {$marked eq {}} {
+        error "no instance matches MARK_CELLS ($::env(MARK_CELLS))"
+    }
+    set units [expr {double([$block getDbUnitsPerMicron])}]
+
+    # Highlights and labels are refused outside the GUI, so the picture is drawn from a GUI session that closes once the script is done.
+    # Highlight group 3 is magenta. Each group is labelled just east of its cells with the last part of its name (c16).
+    gui::show {
+        foreach name $marked {
+            gui::highlight_inst $name 3
+        }
+        dict for {group edges} $east {
+            set x [expr {[tcl::mathfunc::max {*}$edges] / $units + 0.25}]
+            set y [expr {[tcl::mathfunc::min {*}[dict get $south $group]] / $units}]
+            gui::add_label $x $y [lindex [split $group _] end] "bottom left" white 10
+        }
+        save_image -resolution 0.25 $::env(IMAGE)
+    } false
+}

@@ -95,6 +95,10 @@ foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+# stretches of the strip kept clear of clusters over the core's height (SPARE_KEEPOUT, pairs of x in um)
+foreach {from to} [expr {[info exists ::env(SPARE_KEEPOUT)] ? $::env(SPARE_KEEPOUT) : ""}] {
+    lappend macro_boxes [list [expr {round($from * $unit)}] [$core yMin] [expr {round($to * $unit)}] [$core yMax]]
+}
 
 proc footprint_clear {x y} {
     set x0 [expr {$x - $::footprint_width / 2}]
