@@ -213,9 +213,17 @@ A metal-only change is made as follows:
    synthesized for the equivalence check.
 #. Its gates and flops are taken from the nearest clusters and written as a
    list of connection changes (``connect INSTANCE/PIN NET`` and ``disconnect
-   INSTANCE/PIN``, one a line), in the form of ``eco/metal/changes.txt``.
-   The revision field is raised in the same list, each changed bit by
-   disconnecting its tie cell and connecting its partner to the bit's net.
+   INSTANCE/PIN``, one a line), in the form of ``eco/metal/changes_r15.txt``.
+   An existing net is named by a port (``port:l2_req_ready``) or a register's
+   pin (``u_cdc.acc_addr[4]$_SDFFE_PP0P_/QN``) where one is on it. Otherwise
+   it keeps its name from synthesis, followed by guards that name the
+   register pins or ports one logic cell before or after it, which the ECO
+   stage checks on the base before it changes anything. The revision field
+   is raised in the same list, each changed bit by disconnecting its tie
+   cell and connecting its partner to the bit's net. Release 1.4's
+   qualification list, ``eco/metal/changes.txt``, names nets by their
+   synthesis names alone, and ``eco/metal/changes_named.txt`` restates it in
+   the new form.
 #. The ECO stage (``eco/metal/metal.mk``) applies the list to the routed base
    with its fill, routes the touched nets again, and writes the DEF, GDS,
    netlist and SPEF. It changes no cell, which it checks against the base.
@@ -226,6 +234,92 @@ A metal-only change is made as follows:
 The path was qualified once on release 1.4's base (``make metal-trial``,
 configuration ``cdu_metal_trial``). That layout is not delivered: the views
 of release 1.4 have release 1.3's function.
+
+Release 1.5 for the next die
+============================
+
+Release 1.4 serves the present die, whose strip for Flurries-CDU is 337.068
+by 56.430 um. Release 1.5 serves the next die, whose taller load-store unit
+leaves a strip of 337.068 by 50.760 um. It is release 1.4 laid out again in
+that strip, with the same function, netlist, constraints, spare clusters,
+revision field (0x01), bins and floorplan revision (*Flurries-CDU
+specification*, section Derivative in a lower outline). Its views are
+written under ``build/handoff/r15`` and ``build/handoff/eco_r15``.
+
+Every ``core_*``, ``snp*`` and ``l2_*`` pin of release 1.5 has the x,
+layer, shape and order of the same pin of release 1.4's same revision, so
+the load-store unit, the L2 slice and the mesh stop connect to it unchanged.
+The south pins stand where they stood, and the north pins on the lower top
+edge, 5.67 um lower. The 130 west pins keep release 1.4's order and layer
+(M4), spread over the lower edge at least 96 nm apart. Their exact places
+are in the LEF of the views. The groups lie as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Release 1.4, y (um)
+     - Release 1.5, y (um)
+   * - ``scan_in[15:0]``
+     - 2.028 to 3.468
+     - 1.836 to 3.276
+   * - ``ahb_*`` (86 pins)
+     - 3.564 to 54.348
+     - 3.372 to 48.924
+   * - ``strap_core_id``
+     - 9.228 to 10.764
+     - 8.316 to 9.708
+   * - ``scan_en``
+     - 9.516
+     - 8.556
+   * - ``rst_fabric_n``
+     - 18.540
+     - 16.668
+   * - ``clk_fabric``
+     - 27.276
+     - 24.540
+   * - ``scan_out[15:0]``
+     - 27.468 to 29.100
+     - 24.732 to 26.220
+   * - ``clk_mesh``
+     - 29.196
+     - 26.316
+   * - ``rst_mesh_n``
+     - 43.404
+     - 39.036
+
+The power mesh is release 1.4's, with the M9 straps at the same x. Each rail
+is fed at seven bump sites 50 um apart on the new centre line, y 25.38 um:
+VDD at x 19.58, 69.58, 119.58, 169.58, 219.58, 269.58 and 319.58 um, VSS at
+x 7.08, 57.08, 107.08, 157.08, 207.08, 257.08 and 307.08 um, each site a
+16 um pad over its strap (y 17.38 to 33.38 um).
+
+Clock arrival at the registers from the ``clk_mesh`` pin, the block's power
+on the workload and its static drop, from the project's clock tree report
+without derates and from sign-off of release 1.5's base (``cdu_r15``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (``r14``)
+     - Release 1.5 (``r15``)
+   * - Mean clock arrival, SS / TT / FF
+     - 305.1 / 240.5 / 206.7 ps
+     - 311.1 / 245.8 / 211.7 ps
+   * - Power at 1066.7 MHz
+     - 75.29 mW
+     - 75.18 mW
+   * - Static drop, VDD / VSS, at 1066.7 MHz
+     - 2.52% / 2.21%
+     - 2.11% / 2.65%
+
+The scan chains keep 626 or 627 flops on chains 0 to 14 and 73 on chain 15,
+as in release 1.4. The spare clusters keep their names and kinds, and every
+standard cell lies within 20.0 um of a cluster. The metal-only procedure of
+section `Spare cells and the revision field`_ holds for release 1.5, on its
+own base, and was qualified there (``make metal-lower``, configuration
+``cdu_metal_r15``, change list ``eco/metal/changes_r15.txt``).
 
 Hand-off views
 ==============
@@ -295,12 +389,13 @@ The macros' clock pins are not ports, so nothing else changes at the
 boundary.
 
 Each revision has its own set of views, written from its own routed database
-under ``build/handoff/r14`` and ``build/handoff/eco_r14``, and, for earlier
-releases, ``r13``, ``eco_r13``, ``r12``, ``eco_r12``, ``fix``, ``eco_fix``,
-``base`` and ``eco``. ``make handoff`` builds all ten, and ``make
-handoff-r14`` or ``make handoff-eco_r14`` builds one. The views of one revision must be used
+under ``build/handoff/r14`` and ``build/handoff/eco_r14``, for the next die
+``r15`` and ``eco_r15``, and, for earlier releases, ``r13``, ``eco_r13``,
+``r12``, ``eco_r12``, ``fix``, ``eco_fix``, ``base`` and ``eco``. ``make
+handoff`` builds all twelve, and ``make handoff-r14`` or ``make
+handoff-eco_r15`` builds one. The views of one revision must be used
 together, because the pins and the port budgets of the floorplan revisions
-differ. The views of releases 1.3 and 1.4 carry the functional SDC at both clocks:
+differ. The views of releases 1.3 to 1.5 carry the functional SDC at both clocks:
 ``cdu_func.sdc`` at 1066.7 MHz and ``cdu_func_933.sdc`` at 933.3 MHz. The
 Liberty models do not depend on the period.
 
@@ -330,7 +425,7 @@ Liberty models do not depend on the period.
      - ``cdu_slow.spef``, ``cdu_fast.spef``
      - Parasitics extracted from the final layout, for the slow and the fast corner.
    * - SDC
-     - ``cdu_func.sdc``, ``cdu_shift.sdc``, and for releases 1.3 and 1.4 ``cdu_func_933.sdc``
+     - ``cdu_func.sdc``, ``cdu_shift.sdc``, and for releases 1.3 to 1.5 ``cdu_func_933.sdc``
      - The block's constraints for function and for scan shift, with the port budgets counted from the layout's mean clock arrival. From release 1.3, ``cdu_func.sdc`` is at 1066.7 MHz and ``cdu_func_933.sdc`` at 933.3 MHz.
    * - Timing report
      - ``cdu_slow.rpt``, ``cdu_fast.rpt``
