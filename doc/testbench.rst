@@ -341,6 +341,10 @@ twelve runs, so this configuration leaves out ``reset_table``, which its RTL
 does not change. ``make metal-bench-selftest`` builds this bench on release
 1.4's RTL, which has no bit 15, and requires the run to fail on that bit.
 
+Release 1.5 has release 1.4's RTL, so its four configurations run the same
+twelve runs from the same design files, and its qualification
+(``cdu_metal_r15``) runs the qualification's bench above on the same RTL.
+
 What was run
 ============
 

@@ -279,8 +279,89 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 8,898
      - :doc:`release_1_4`
+   * - Release 1.5, first base, clusters on the grid (A)
+     - global route
+     - -8.3 (flow)
+     - n/a
+     - +13.7 (flow)
+     - 85
+     - n/a
+     - n/a
+     - :doc:`lower_outline`
+   * - Release 1.5, first base, clusters clear of the L2 band's edge (B)
+     - global route
+     - -12.8 (flow)
+     - n/a
+     - +13.4 (flow)
+     - 116
+     - n/a
+     - n/a
+     - :doc:`lower_outline`
+   * - Release 1.5, L2 band edge at 40% over 3 um (C)
+     - global route
+     - -29.9 (flow)
+     - n/a
+     - +11.6 (flow)
+     - 227
+     - n/a
+     - n/a
+     - :doc:`lower_outline`
+   * - Release 1.5, L2 band edge at 50% over 6 um (D, kept)
+     - global route
+     - +1.0 (flow)
+     - n/a
+     - +6.8 (flow)
+     - 45
+     - n/a
+     - n/a
+     - :doc:`lower_outline`
+   * - Release 1.5, L2 band edge at 45% over 10 um (E)
+     - global route
+     - -1.6 (flow)
+     - n/a
+     - +9.4 (flow)
+     - 173
+     - n/a
+     - n/a
+     - :doc:`lower_outline`
+   * - Release 1.5, D with the macro row one row north (F)
+     - global route
+     - +0.1 (flow)
+     - n/a
+     - +14.3 (flow)
+     - 456
+     - n/a
+     - n/a
+     - :doc:`lower_outline`
+   * - Release 1.5, base at 1066.7 and 933.3 MHz (``cdu_r15``, ``cdu_r15_5600``), commit bc7ea8b
+     - whole sign-off
+     - +27.3 / +160.8
+     - 0
+     - +12.4
+     - 45
+     - 0
+     - 8,882
+     - :doc:`release_1_5`
+   * - Release 1.5, revision at 1066.7 and 933.3 MHz (``cdu_eco_r15``, ``cdu_eco_r15_5600``), commit bc7ea8b
+     - whole sign-off
+     - +21.9 / +95.3
+     - 0
+     - +12.4
+     - 61
+     - 0
+     - 8,945
+     - :doc:`release_1_5`
+   * - Release 1.5, qualification (``cdu_metal_r15``), commit bc7ea8b
+     - whole sign-off
+     - +27.3
+     - 0
+     - +12.4
+     - n/a
+     - 0
+     - 8,882
+     - :doc:`release_1_5`
 
-The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision, the releases and release 1.3's builds are sign-off's, as are release 1.4's whole sign-offs; the others are the
+The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision, the releases and release 1.3's builds are sign-off's, as are release 1.4's and 1.5's whole sign-offs; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
 buffers; sign-off's cell area leaves out fill, decap and taps. The overflow of release 1.1's rows is that of the fix's incremental global route, and that of release 1.2's revision the edges of its own global route.
 

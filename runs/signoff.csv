@@ -179,6 +179,42 @@ cdu_eco_r14_5600,setup_slack_ns,0.125184
 cdu_eco_r14_5600,synth_cells,50795
 cdu_eco_r14_5600,timed_endpoints,40832
 cdu_eco_r14_5600,wire_length_um,591373
+cdu_eco_r15,bench_cycles,4000
+cdu_eco_r15,bench_marks_per_cycle,2
+cdu_eco_r15,bench_outstanding_misses_peak,52
+cdu_eco_r15,bench_snoop_latency_max_cycles,5
+cdu_eco_r15,bench_snoop_lookups_per_cycle,2
+cdu_eco_r15,cell_area_um2,8944.84
+cdu_eco_r15,core_area_um2,16276.5
+cdu_eco_r15,die_area_um2,17109.6
+cdu_eco_r15,excepted_endpoints,240
+cdu_eco_r15,exceptions,10
+cdu_eco_r15,hold_slack_ns,0.01243
+cdu_eco_r15,max_delays_ns,14.9375
+cdu_eco_r15,period_ns,0.9375
+cdu_eco_r15,power_mw,75.3331
+cdu_eco_r15,setup_slack_ns,0.021917
+cdu_eco_r15,synth_cells,50795
+cdu_eco_r15,timed_endpoints,40666
+cdu_eco_r15,wire_length_um,597626
+cdu_eco_r15_5600,bench_cycles,4000
+cdu_eco_r15_5600,bench_marks_per_cycle,2
+cdu_eco_r15_5600,bench_outstanding_misses_peak,52
+cdu_eco_r15_5600,bench_snoop_latency_max_cycles,5
+cdu_eco_r15_5600,bench_snoop_lookups_per_cycle,2
+cdu_eco_r15_5600,cell_area_um2,8944.84
+cdu_eco_r15_5600,core_area_um2,16276.5
+cdu_eco_r15_5600,die_area_um2,17109.6
+cdu_eco_r15_5600,excepted_endpoints,240
+cdu_eco_r15_5600,exceptions,10
+cdu_eco_r15_5600,hold_slack_ns,0.01243
+cdu_eco_r15_5600,max_delays_ns,15.071
+cdu_eco_r15_5600,period_ns,1.071
+cdu_eco_r15_5600,power_mw,67.8275
+cdu_eco_r15_5600,setup_slack_ns,0.095342
+cdu_eco_r15_5600,synth_cells,50795
+cdu_eco_r15_5600,timed_endpoints,40666
+cdu_eco_r15_5600,wire_length_um,597626
 cdu_fix,bench_cycles,4000
 cdu_fix,bench_marks_per_cycle,2
 cdu_fix,bench_outstanding_misses_peak,52
@@ -197,6 +233,24 @@ cdu_fix,setup_slack_ns,0.069283
 cdu_fix,synth_cells,51057
 cdu_fix,timed_endpoints,39764
 cdu_fix,wire_length_um,597197
+cdu_metal_r15,bench_cycles,4000
+cdu_metal_r15,bench_marks_per_cycle,2
+cdu_metal_r15,bench_outstanding_misses_peak,52
+cdu_metal_r15,bench_snoop_latency_max_cycles,5
+cdu_metal_r15,bench_snoop_lookups_per_cycle,2
+cdu_metal_r15,cell_area_um2,8882.47
+cdu_metal_r15,core_area_um2,16276.5
+cdu_metal_r15,die_area_um2,17109.6
+cdu_metal_r15,excepted_endpoints,240
+cdu_metal_r15,exceptions,10
+cdu_metal_r15,hold_slack_ns,0.01243
+cdu_metal_r15,max_delays_ns,14.9375
+cdu_metal_r15,period_ns,0.9375
+cdu_metal_r15,power_mw,75.1836
+cdu_metal_r15,setup_slack_ns,0.027282
+cdu_metal_r15,synth_cells,50373
+cdu_metal_r15,timed_endpoints,40668
+cdu_metal_r15,wire_length_um,589227
 cdu_metal_trial,bench_cycles,4000
 cdu_metal_trial,bench_marks_per_cycle,2
 cdu_metal_trial,bench_outstanding_misses_peak,52
@@ -269,3 +323,39 @@ cdu_r14_5600,setup_slack_ns,0.149717
 cdu_r14_5600,synth_cells,50795
 cdu_r14_5600,timed_endpoints,40832
 cdu_r14_5600,wire_length_um,582378
+cdu_r15,bench_cycles,4000
+cdu_r15,bench_marks_per_cycle,2
+cdu_r15,bench_outstanding_misses_peak,52
+cdu_r15,bench_snoop_latency_max_cycles,5
+cdu_r15,bench_snoop_lookups_per_cycle,2
+cdu_r15,cell_area_um2,8882.47
+cdu_r15,core_area_um2,16276.5
+cdu_r15,die_area_um2,17109.6
+cdu_r15,excepted_endpoints,240
+cdu_r15,exceptions,10
+cdu_r15,hold_slack_ns,0.01243
+cdu_r15,max_delays_ns,14.9375
+cdu_r15,period_ns,0.9375
+cdu_r15,power_mw,75.1834
+cdu_r15,setup_slack_ns,0.027282
+cdu_r15,synth_cells,50795
+cdu_r15,timed_endpoints,40666
+cdu_r15,wire_length_um,589099
+cdu_r15_5600,bench_cycles,4000
+cdu_r15_5600,bench_marks_per_cycle,2
+cdu_r15_5600,bench_outstanding_misses_peak,52
+cdu_r15_5600,bench_snoop_latency_max_cycles,5
+cdu_r15_5600,bench_snoop_lookups_per_cycle,2
+cdu_r15_5600,cell_area_um2,8882.47
+cdu_r15_5600,core_area_um2,16276.5
+cdu_r15_5600,die_area_um2,17109.6
+cdu_r15_5600,excepted_endpoints,240
+cdu_r15_5600,exceptions,10
+cdu_r15_5600,hold_slack_ns,0.01243
+cdu_r15_5600,max_delays_ns,15.071
+cdu_r15_5600,period_ns,1.071
+cdu_r15_5600,power_mw,67.6966
+cdu_r15_5600,setup_slack_ns,0.160782
+cdu_r15_5600,synth_cells,50795
+cdu_r15_5600,timed_endpoints,40666
+cdu_r15_5600,wire_length_um,589099
