@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it step by step and recomputing its budgets.
 Findings R1 to R11 come from that review, and S1 to S5 from a second reading
 of the plan. M1 to M4 are counterexamples of the protocol and pipeline
-models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, E1 to E3 from a review of the floorplan revision, C1 to C5 from a review of release 1.2's clock tree plan, G1 to G5 from a review of the 1066.7 MHz speed grade, K1 to K4 from a review of the spare cells and the metal-only ECO path, and D1 to D4 from a review of the lower outline of release 1.5. The
+models, T1 was found by the testbench, and P1 by timing after placement. N1 came from the protocol model, E1 to E3 from a review of the floorplan revision, C1 to C5 from a review of release 1.2's clock tree plan, G1 to G5 from a review of the 1066.7 MHz speed grade, K1 to K4 from a review of the spare cells and the metal-only ECO path, D1 to D4 from a review of the lower outline of release 1.5, and W1 to W5 from a review of the power recovery of release 1.6. The
 plan or the design was fixed for each finding, and the table gives the test
 or run that covers each fix. Bench runs and case names are those of the top-level
 testbench, and the protocol and pipeline models are described in
@@ -241,6 +241,31 @@ testbench, and the protocol and pipeline models are described in
      - low
      - The specification states that the outline is the top level's for the next die and replaces the derivation for release 1.5, and gives the floorplan check's bars for it.
      - The floorplan check with release 1.5's bars on each release 1.5 layout, and its self-test on a layout of another outline.
+   * - W1
+     - Bank 0, set 5, way 2 holds line A's tag with no bit after thread 0's commit, and the L1 keeps A in way 2. A write snoop for A and thread 1's load of A, which writes bits alone to way 2, are accepted in the same cycle. The entry is dead in S2, so way 2 is not read and the macro still shows an earlier read's word (line B). The load resolves with the snoop and adds thread 1's R bit, but the hit comes from line B's word, so the snoop is acked and the conflict is missed. The enable cannot see the load, which is held only in the core port register during S2.
+     - high
+     - The enable takes the S2 bits and the marks of the two request stages that S2 holds. Where a way was not read, S3 takes its hit from the line of the mark that resolves in S4 and its parity from a flag per entry, loaded with the parity injection at each tag write and never reset (384 flops). The interface states the one case that differs, an upset in the word of a dead entry that such a mark revives.
+     - The locked testbench on the gated RTL and netlists (sign-off's bench stage). Bench run revive (a patch to a copy of the bench), seen to fail on an enable from the S2 bits alone. The pipeline model with the gated read, its stored-tag invariant, and its self-test with the enable from the bits alone.
+   * - W2
+     - The read gate was to drive the macro's ``rclk`` pin in the place of its leaf. The pin is about 25 fF, and at SS an ICGx4 meets the 60 ps slew limit only up to about 11.5 fF, so all twelve read clock pins would fail the slew check. A buffer added later by the tree builder would have put the gate a stage earlier than the timing plan assumed.
+     - high
+     - Each read gate is followed by a leaf buffer (BUFx12f) beside the pin, and the gate takes the place of a branch buffer under its tap, so the macro's clock keeps the registers' depth. The enable is timed against the gate's clock pin, about 70 ps ahead of the registers'.
+     - The project's clock slew check at every corner and mode on release 1.6's layouts, and the enable paths at placement and at sign-off.
+   * - W3
+     - The fallback filter stopped reads of live ways whose partial tag differed from the snoop's. A live entry with tag T and a bad stored word, snooped for line U of the same set with other low tag bits, is a hit and a parity abort in release 1.5 and an ack with the filter. After a mesh reset alone the partial tag flops clear while the macro keeps T and the L1 keeps the line, so a mark that writes bits alone revives the entry with a partial tag of 0, and a write snoop to T is filtered out in 15 cases of 16.
+     - high
+     - No partial tag. A read of a live way never stops, and any shortfall of the power goal is sought in the clock tree and register classes of the power report.
+     - The locked testbench on the gated RTL and netlists, which must pass unchanged, and the pipeline model with the gated read.
+   * - W4
+     - The plan kept release 1.5's floorplan bars and left out the metal-only qualification, since the outline is the same. Release 1.6 is a new synthesis and placement, so its utilization and free tracks differ. Its 4.0% more cell area alone moves the placed utilization from 62.1% to about 64.4%, outside release 1.5's bar of 62.2% within 2 points.
+     - medium
+     - The floorplan check takes bars derived from release 1.6's synthesis, and the qualification is made again as ``cdu_metal_r16`` with ``base_layers``, ``pins`` and ``outline`` frozen.
+     - The floorplan check with release 1.6's bars on each release 1.6 layout, and the sign-off of ``cdu_metal_r16``.
+   * - W5
+     - The power goals followed no single rule. 67.5 mW is 10.2% below release 1.5's 75.18 mW, and 61.0 mW is 9.9% below its 67.70 mW.
+     - low
+     - Both goals are 90% of release 1.5's power at the same clock, rounded down to 0.1 mW, which gives 67.6 mW at 1066.7 MHz and 60.9 mW at 933.3 MHz.
+     - The locked goals on ``power_mw`` in ``cdu_r16.limits.toml`` and ``cdu_r16_5600.limits.toml``, held by the sign-off of all four release 1.6 configurations.
 
 Three points were noted without a fault. The kit's behavioural model of the
 macro does not compile and ORs each write into the old word, so the project
@@ -256,3 +281,16 @@ gates must serve as delay. The qualification needed them: through one spare
 inverter, the path from ``l2_req_ready`` to the new register was 22 ps short
 of hold at FF in the flow's extraction, and it now also passes the cluster's
 XOR2 and OR2, each with its other input still tied low, and its buffer.
+
+The review of the power recovery found no fault in the read clocks' power
+(12 x 2 x 1.345 pJ x 1.0667 GHz = 34.4 mW, 30.1 mW at 933.3 MHz), in gating
+on the S2 bits for commits, aborts and marks that write a tag in both banks
+and for both threads, with a full directory and after reset, in scan shift,
+where ``scan_en`` opens every gate, or in the revision's frozen clock tree,
+which holds the gates because they are in the base. It noted one point
+without a fault. Sign-off does not count each macro at its fixed 1.2 mW
+alone, because its power by class takes the macro instances' power from
+their view, 34.08 mW at 933.3 MHz in release 1.2 with the fixed 14.4 mW on
+top, and the clock pins' activity, gating included, from the workload. The
+saving therefore shows at sign-off, but it rests on the macro's
+typical-only view and stays an estimate.

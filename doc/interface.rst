@@ -824,6 +824,22 @@ PARITY_ERRORS counts snoop lookups whose set, in the state after the
 requests of the resolve cycle, holds a live way with bad parity, whatever
 its tag.
 
+From release 1.6 a snoop reads a way's stored tag only where the word can
+reach the decision. For a snoop of bank b to set s accepted in cycle c, the
+macro of way w is read at the end of cycle c+1 when (b, s, w) holds a bit at
+the end of resolve cycle c, or when a request with tx = 1 and new = 0 for
+(b, s, w) was accepted in cycle c-2 or c-1. Outside scan shift the way's read
+clock runs in no other cycle.
+
+A request with tx = 1 and new = 0 for (b, s, w) accepted in cycle c resolves
+with the snoop and may find way w unread. The snoop then takes that way's tag from the
+request's line and its parity from the parity with which the tag was last
+written. The outcome is release 1.5's unless the stored word was upset after
+that write. In that one case the snoop does not see the upset, so the way
+neither counts as holding L by its parity nor counts in PARITY_ERRORS, and
+the next snoop that reads the entry finds it. Every other
+outcome is release 1.5's.
+
 Age compare
 ===========
 

@@ -1336,6 +1336,355 @@ that is no register, or to a net that its guards do not reach. The guards
 narrow a name's meaning but do not prove it, which sign-off's equivalence
 still does.
 
+Gated macro read clocks
+=======================
+
+Release 1.6 is release 1.5 with the read clock of each tag macro stopped in
+the cycles where the snoop's result cannot depend on that way's word. Each
+``rclk`` pin takes 1.345 pJ per edge in the macro's typical-only view whether
+or not ``ren_in`` is high, and release 1.5 runs all twelve every cycle. That
+is 12 x 2 x 1.345 pJ x 1.0667 GHz = 34.4 mW at 1066.7 MHz (30.1 mW at 933.3
+MHz), nearly half of release 1.5's 75.18 mW. The write clocks are already
+gated. Sign-off sees the saving, because its power report takes the macro
+instances' power from their view and the activity of the clock pins, gating
+included, from the workload.
+
+Outline, pins, power grid, spare clusters, both bins, the floorplan revision
+and the revision field (0x01) are release 1.5's. The RTL change is a patch
+that make applies to a copy of release 1.5's sources, so releases 1.0 to 1.5
+build unchanged. Release 1.6 serves the next die in place of release 1.5, and
+release 1.4 stays the hand-off for the present die.
+
+Read gate and leaf
+------------------
+
+The wrapper ``cdu_sram_32x46`` passes the read clock through a clock gate,
+``u_read_gate``, whose enable is the way's read enable, which also drives
+``ren_in``. ``scan_en`` is its test enable, so scan shift opens the read
+gates.
+
+The macro's ``rclk`` pin is about 25 fF, and at SS an ICGx4 meets the 60 ps
+slew limit only up to about 11.5 fF. The clock tree script therefore places
+the gate (ICGx4, LVT) beside the macro and adds a leaf buffer (BUFx12f, SLVT
+like release 1.5's macro read leaves) beside the pin. The gate takes its clock
+straight from the tap of its stretch, in the place that a branch buffer has
+on a register's path. The macro's read clock thus passes tap, gate and leaf,
+and a register's clock tap, branch and leaf. A gate hung below a branch
+buffer would add a stage to the macro's clock and take that time from the S3
+compares.
+
+When a read may stop
+--------------------
+
+The word of a way reaches the snoop's result only through its hit and parity
+bits, and these count only where the entry holds read or write bits after
+the bypasses of S3 and S4. A read may therefore stop where the entry is dead
+as its bits stand in S2 and no mark that those bypasses merge into the snoop
+needs the way's word. The read enable of way w is formed in S2 from the S1
+registers, and it is high when the snoop is valid and any of the following
+holds:
+
+* way w of the snoop's set has a read or write bit in S2, after the mask of a
+  thread that is leaving,
+* the mark in the resolve stage (``x_*``) writes bits alone (``tx`` set,
+  ``new`` clear) to the same set and way,
+* the mark in the stage ahead of it (``early_*``) does the same.
+
+A mark that writes a tag needs no read, because the tag-write overrides of S3
+and S4 replace the way's hit and parity with those of the written word.
+
+The mark that resolves in the snoop's S4 is held during S2 only in the core
+port register beside its pin, and the enable does not take it. Where it
+writes bits alone to a way that was not read, the macro's output still holds
+the word of an earlier read, and a hit taken from it could miss a conflict.
+A flag per way (``s3_read``) carries the enable into S3, and for a way that
+was not read S3 compares the tag of this mark's line, by then in
+``early_*``, with the snoop's tag and takes the parity from the entry's flag
+in ``set_bad``. The compare gives the stored word's hit, because a mark that
+writes bits alone is sent only for a line that has stayed in its way since
+the mark that wrote its tag (*Flurries-CDU interface*, section Capacity and
+tag writes). An unread way that this mark does not land on stays dead, so its
+result is not counted.
+
+``set_bad`` holds one flag per entry, six in each of the 32 bit rows of a
+bank, 384 flops in all. A tag write loads the flag with the parity injection,
+so the flag is 1 where the word was written with inverted parity. The flags
+share their row's clock gate, whose enable gains the row's tag writes. They
+are not reset, as the macro's words are not, so that a mark after a mesh
+reset alone sees the parity of the word that the macro still holds.
+
+The flag follows the parity with which a word was written, and not the
+stored word. An upset in the stored word of a dead entry that such a mark
+revives is therefore not seen by the snoop that resolves with the mark, and
+it is found by the next snoop that reads the entry. This is the one difference at the interface
+(*Flurries-CDU interface*, section Snoop decisions). Every other outcome is
+release 1.5's in every case that the testbench can drive.
+
+A read of a live way never stops. A filter on a partial tag would stop reads
+of live ways whose tag differs from the snoop's, which changes the outcome of
+a bad word, since release 1.5 counts a live way with bad parity as a hit
+whatever its tag. After a mesh reset alone its flops would also be cleared
+while the macro and the L1 keep their lines, so a revived entry would filter
+out a write snoop to its own line. Should liveness alone fall short of the
+power goal, the rest is sought in the clock tree and register classes of the
+power report.
+
+The locked testbench runs unchanged on the gated RTL and netlists in
+sign-off's bench stage. It checks function alone and cannot see a gate that
+opens more often than the rule needs, so two bench runs are added by a patch
+to a copy of the bench:
+
+* ``revive`` marks the line of a dead entry again, writing bits alone, from
+  four cycles before to four cycles after a write snoop of that line, in both
+  banks and for both threads, also with the word written with bad parity. It
+  was seen to fail on an enable from the S2 bits alone.
+* ``read_count`` counts the read clock edges of each way against the count
+  that the rule gives. It was seen to fail on a gate held open.
+
+The pipeline model runs with the gated read. It asserts at each mark that
+writes bits alone that the way's stored tag is the mark's line. It decides
+each snoop with every unread way compared against the line of the mark in
+S4, or against every line where there is none, since the port register loads
+from the pins in every cycle. Its self-test takes the enable from the bits
+alone and must fail.
+
+Timing
+------
+
+The enable path runs from the S1 registers, the bit rows and the two mark
+stages, through the bits' set selection that S2 already makes, the leave
+mask and the marks' set and way compares, to each read gate beside its
+macro. It is timed against the gate's clock pin, which stands at a branch
+buffer's depth, about 70 ps ahead of the registers' mean arrival. At 0.9375
+ns the path therefore has about 937.5 - 32 - 70 = 835 ps, less the gate's
+setup and the OCV derate.
+
+The read address and the S3 compares keep release 1.5's budgets, because
+the macro's read clock stays at the registers' depth. On the tree of the
+first placement of release 1.6's base the twelve ``rclk`` pins arrived at
+326 to 347 ps at SS against a register mean of 346 ps, where release 1.5's
+arrived at 340 to 357 ps against 345 ps. The slacks below were read on that
+tree at SS with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Worst slack
+   * - Enable to a read gate, from the snoop address register through the
+       set selection and the mark compares
+     - +25.2 ps
+   * - Macro read to the S4 compare registers (``s4_match``, ``s4_bad``)
+     - +114.2 ps
+   * - Read address to the macro
+     - +426.7 ps
+
+Expected power
+--------------
+
+The workload run on the gated RTL (4000 cycles at 0.9375 ns with both snoop
+channels busy every cycle) counts the way slots read in each bank. Each bank's
+read clocks draw 17.2 mW at 1066.7 MHz (15.1 mW at 933.3 MHz) when every
+slot is read, and their power falls with the share of slots read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Way slots read
+     - Share
+     - Read clocks at 1066.7 MHz
+     - Read clocks at 933.3 MHz
+   * - 0
+     - 772 of 24,000
+     - 3.2%
+     - 0.55 mW
+     - 0.48 mW
+   * - 1
+     - 1,524 of 24,000
+     - 6.3%
+     - 1.09 mW
+     - 0.96 mW
+   * - Both
+     - 2,296 of 48,000
+     - 4.8%
+     - 1.6 mW
+     - 1.4 mW
+
+Against release 1.5's 34.4 mW and 30.1 mW that saves about 32.8 mW at
+1066.7 MHz and 28.7 mW at 933.3 MHz, less what the 12 gates, 12 leaves, 384
+flags and the enable logic draw. The power goal needs about 7.6 mW at
+1066.7 MHz and 6.8 mW at 933.3 MHz. The figures rest on the macro's
+typical-only view and are estimates. Sign-off's power by class (clock,
+sequential, combinational, macro and leakage) is recorded beside release
+1.5's, with the share of way reads left in each bank.
+
+Synthesis, layout and revision
+------------------------------
+
+The patched sources are synthesized at 0.9375 ns, and sign-off's equivalence
+check compares the netlist with the patched RTL. The 396 new registers are
+the 384 parity flags and the twelve read flags carried into S3. The
+synthesis has 4.9% SLVT cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - Release 1.5
+     - Release 1.6
+   * - Cells
+     - 50,795
+     - 52,797
+   * - Registers
+     - 9,398
+     - 9,794
+   * - Cell area
+     - 7,165.3 um2
+     - 7,449.3 um2
+
+The base keeps release 1.5's outline (337.068 by 50.760 um), pins, power
+grid, feed points, spare grid and floorplan settings, and the project's pin
+check compares each release 1.6 layout with the same layout of release 1.5.
+The floorplan check's bars are derived as release 1.5's were, from release
+1.6's synthesis. With its scan cells that synthesis is 8,162.6 um2, which
+with the macros' 1,225.7 um2 in the core's 16,276.5 um2 (334.908 by 48.600
+um) starts at 57.7%. Placed, the cells are taken to grow as release 1.4's
+grew from synthesis to sign-off (7,849.7 to 8,898.5 um2), which gives 64.4%.
+The check holds the starting utilization within 1 point of 57.7% and the
+placed utilization within 2 points of 64.4%.
+
+L2 register band
+----------------
+
+The registers next to the L2 pins are held in a band about the die's centre
+line, where the bus reaches them alike from the western quarter of the base
+and the eastern quarter of the revision. Inside release 1.5's band of 20 um
+they are pulled west by the base's L2 pins and east by the logic they feed,
+nearly alike, so the netlist's draw decides the edge they pile at. Release
+1.5's first build put 93 of 243 in the first um of the west edge, and its
+limit of half density over the edge's first 6 um (`Spare clusters in the
+lower outline`_) cleared that column. On release 1.6's netlist the same
+setting put 177 of the 243 in the band's eastern 8 um, and the global route
+ended with 272 tracks of overflow, most of it in the south band between the
+L2 pins and the registers (x 80 to 150 um), where the bus and the miss
+registers' wires to the registers ran 12 um further.
+
+The band is therefore made 6 um wide about the centre line and held at half
+density over its whole width during global placement. The registers then
+stand within 3 um of the line whatever the draw, and at half density they
+spread over at least 3.5 um, so they cannot form release 1.5's column. The
+same setting gave 17 tracks of overflow on release 1.6's base and 15 on
+release 1.5's netlist, against 45 with release 1.5's setting.
+
+The revision is made on the new base by release 1.5's ECO. It takes its L2
+pins from release 1.4's revision, adds or moves at most 4% of the instances,
+and neither uses nor moves a spare. The read gates and leaves belong to the
+base, so the revision's frozen clock tree holds them.
+
+Qualification
+-------------
+
+The metal-only change of release 1.5 (`Qualification in the lower
+outline`_) is made again on release 1.6's base and signed off as
+``cdu_metal_r16`` with ``base_layers``, ``pins`` and ``outline`` frozen,
+because a new synthesis and placement leave other tracks free. The ECO stage
+resolves the names and guards of the change list on the new base before it
+changes anything. Release 1.6's synthesis has no net that is low for word 12
+alone, where release 1.5's had one, so the select of word 12 is decoded from
+the address registers' outputs by three more spare gates of one cluster.
+
+Configurations and targets
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 28 20
+
+   * - Configuration
+     - Layout
+     - Limits
+     - Functional SDC
+   * - ``cdu_r16``
+     - release 1.6's base
+     - ``cdu_r16.limits.toml``
+     - ``cdu_6400_func.sdc``
+   * - ``cdu_eco_r16``
+     - release 1.6's revision
+     - ``cdu_eco.limits.toml``, then ``cdu_r16.limits.toml``
+     - ``cdu_eco_6400_func.sdc``
+   * - ``cdu_r16_5600``
+     - release 1.6's base
+     - ``cdu_r16_5600.limits.toml``
+     - ``cdu_func.sdc``
+   * - ``cdu_eco_r16_5600``
+     - release 1.6's revision
+     - ``cdu_eco.limits.toml``, then ``cdu_r16_5600.limits.toml``
+     - ``cdu_eco_func.sdc``
+   * - ``cdu_metal_r16``
+     - release 1.6's base after the qualification change
+     - ``cdu_r16.limits.toml``
+     - ``cdu_6400_func.sdc``
+
+The two locked limit files are release 1.5's with a goal on ``power_mw``.
+Each goal is 90% of release 1.5's power at sign-off at the same clock,
+rounded down to 0.1 mW, and it holds on the base and on the revision. Every
+other target is release 1.5's, in all four configurations. Release 1.5's
+figures are those of *Runs*, section Release 1.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5, base / revision
+     - Release 1.6 target
+   * - Power at 1066.7 MHz
+     - 75.18 / 75.33 mW
+     - at most 67.6 mW
+   * - Power at 933.3 MHz
+     - 67.70 / 67.83 mW
+     - at most 60.9 mW
+   * - Setup at SS, 0.9375 ns
+     - +27.3 / +21.9 ps
+     - at least +10 ps on the base, met on the revision
+   * - Hold at FF
+     - +12.4 / +12.4 ps
+     - met
+   * - Static IR drop, VDD / VSS
+     - 2.11% / 2.65%
+     - at most 3% per rail
+   * - SLVT share
+     - 9.8% / 9.8%
+     - at most 32%
+   * - Clock tree at SS: mean arrival, gate ahead of its flops, spread,
+       buffers, slew
+     - 311.1 ps, 45.1 ps, 41.7 ps, 525, 56.0 ps
+     - at most 450 ps, 150 ps, 50 ps, 1,500, 60 ps
+   * - Hold cells on the base, all / fed by a port
+     - 1,078 / 651
+     - at most 1,600 / 700
+   * - Revision's instances added or moved
+     - 0.52%
+     - at most 4%
+   * - Spare cells
+     - 540, 0.88%, every cell within 20.02 um of its cluster
+     - 0.5% to 2%, within 25 um, none used or moved by the revision
+   * - Revision field
+     - 0x01, eight tie pairs
+     - the same
+   * - Global route overflow of the base
+     - 45 tracks
+     - at most 56 tracks
+   * - Free horizontal tracks per band
+     - at least 20.6%
+     - at least 10% in every 10 um stretch
+   * - Pins
+     - equal to release 1.4's same layout
+     - equal to release 1.5's same layout
+   * - Floorplan
+     - 62.1% placed, bars 55.6% and 62.2%
+     - bars 57.7% and 64.4%, from release 1.6's synthesis
+
 Verification
 ============
 
