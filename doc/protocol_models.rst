@@ -140,6 +140,72 @@ To show that the models can fail, each final model was also run with one rule re
 
 With the possible-cycle flag removed the message model still finds no error, also with the nack at R - 1 and the second transaction of local thread 0 free to begin whenever thread 1 is open (5,109,265 states, 332 s, with the late joiner cover left out because no thread is flagged). A nack is only given by a thread older than the requester's stamp, and that stamp is the oldest waiter's, so the oldest live transaction is never nacked and every wait chain ends. The flag is kept, because it ends a wait on a yielding thread at the next nack instead of after the older holder ends, but no run depends on it.
 
+Gated tag read
+--------------
+
+Release 1.6 gates the read clock of each tag macro. A way is read at the edge that ends S2 only when the snoop is valid and either the way holds a bit in the set as captured in S2, after the leave mask, or a request that marks without a tag write (tx set, new clear) to the same set and way is in the resolve stage or in the stage ahead of it. An unread macro keeps the word of its last read. In S3 an unread way takes its hit from a compare of the snoop's line with the line of the request that resolves in S4, and its parity from a flag that each entry keeps for the word last written with its tag. The tag writes of the two cycles before S4 still override the compare.
+
+The pipeline model follows this when its constant ``GATED_READ`` is true, as written. The snoop carries the read enable of each way, and a register for each way holds the word of its last read. The bit term of the enable is taken at capture. The model takes a request in its resolve cycle, so the term for the stage ahead of resolve is added in the next cycle, when that request resolves, and the macro registers are updated then. In S4 an unread way is compared with the line of the request of that cycle. With no request the port register still holds whatever the pins carried, so the decision is checked against the reference once for each line. With ``GATED_READ`` false every way is read, as in release 1.5.
+
+The line of the request stands in for the unread word, so the stored tag of a way must equal the line of every mark without a tag write to that way. This holds for a dead entry too, because the core sets new on the first transactional request for a line after placing it in a way (*Flurries-CDU interface*, section Capacity and tag writes). The model asserts it where such a mark is written.
+
+``make model-pipeline`` runs the model with the gated read and then with the release 1.5 read, and ``make model`` runs both after the message model. ``make model-selftest`` builds two variants and passes only when each stops with its error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Error
+   * - ``ENABLE_FROM_BITS``
+     - read enable from the S2 bits alone (review finding W1)
+     - snoop abort differs from the reference
+   * - ``STRAY_MARKS``
+     - a request with new clear may name a line that its way does not hold
+     - mark without a tag write for a line that its way does not hold
+
+The trace of the first variant is the W1 case. A request of thread 0, sent before its transaction begins, writes the tag of line X to way 0 and sets no bit. Thread 0 then begins. A transactional read snoop to X captures way 0 without bits, so the way is not read. In the next cycle thread 0 stores to X in way 0 without a tag write. No request resolves in S4, so the unread way can be compared with line Y, and thread 0's conflict is missed.
+
+These runs used four threads and the 300 s limit on a shared machine. The message model has no ways and no macro reads, and a request in it always names a line that its L1 holds, so it is unchanged. It was rerun with the same result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - Message model
+     - 1,963,536
+     - 9,695,956
+     - 109 s
+     - no error, late joiner cover reached 520 times
+   * - Pipeline model, gated read
+     - 8,225,514
+     - 49,068,160
+     - 192 s
+     - no error
+   * - Pipeline model, release 1.5 read
+     - 8,406,122
+     - 49,641,600
+     - 188 s
+     - no error
+   * - ``ENABLE_FROM_BITS``
+     - 267,471
+     - 767,358
+     - 2 s
+     - error as expected
+   * - ``STRAY_MARKS``
+     - 18,120
+     - 37,497
+     - 1 s
+     - error as expected
+
+The gated run has fewer states than the release 1.5 run, because the tag of an unread way is not kept in the snoop. The variants stop at the first error that any of the four threads finds, so their counts change from run to run.
+
+One new input is taken each cycle, so a request never resolves in the cycle in which the snoop is in S2, and the enable's term for the resolve stage is not reached. The model has no parity, so the flag that stands in for the parity of an unread word is not checked. With one snoop in a run, an unread macro always holds the word left from reset, which the compare does not use.
+
 Counterexamples
 ---------------
 

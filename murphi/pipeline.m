@@ -8,6 +8,13 @@ const
   SNOOPS: 1;
   FILLS: 1;
 
+  -- release 1.6 reads a tag macro only where its word can reach the result
+  GATED_READ: true;
+
+  -- self-test variants
+  ENABLE_FROM_BITS: false;
+  STRAY_MARKS: false;
+
 type
   Thread: 0..1;
   Way: 0..WAYS-1;
@@ -79,6 +86,7 @@ type
     plain: boolean;
     stamp: Stamp;
     -- captured at the macro read edge
+    read: array [Way] of boolean;
     tag: array [Way] of Line;
     readBit: array [Way] of array [Thread] of boolean;
     writeBit: array [Way] of array [Thread] of boolean;
@@ -128,6 +136,9 @@ var
 
   passed: array [Depth] of PassedSnoop;
 
+  -- macro output registers
+  macroWord: array [Way] of Line;
+
   -- inputs left for this run
   requestsLeft: 0..REQUESTS;
   commandsLeft: 0..COMMANDS;
@@ -158,6 +169,12 @@ end;
 function live(s: Set; w: Way): boolean;
 begin
   return exists t: Thread do directory[s][w].readBit[t] | directory[s][w].writeBit[t] end;
+end;
+
+function wayHolds(l: Line; w: Way): boolean;
+begin
+  if isundefined(directory[setOf(l)][w].tag) then return false; end;
+  return directory[setOf(l)][w].tag = l;
 end;
 
 function findEntry(l: Line): EntryIndex;
@@ -297,6 +314,10 @@ begin
     end;
   end;
   if markNow.written then
+    -- the gated read takes the hit of an unread way from the line of this mark
+    if !r.new then
+      assert wayHolds(r.line, r.way) "mark without a tag write for a line that its way does not hold";
+    end;
     if r.store then
       directory[s][r.way].writeBit[r.thread] := true;
     else
@@ -434,29 +455,22 @@ begin
   end;
 end;
 
--- step 2: the snoop in S4
-procedure snoop(var acked: boolean);
+-- an unread way compares the line of the request in S4
+procedure ownLine(var p: Snoop; l: Line);
+begin
+  for w: Way do
+    if !p.read[w] then p.tag[w] := l; end;
+  end;
+end;
+
+-- pipeline decision
+procedure lookup(var d: Decision; captured: Snoop);
 var
   p: Snoop;
   conflict: array [Thread] of boolean;
   older: array [Thread] of boolean;
-  expected: Decision;
-  actual: Decision;
 begin
-  p := snoopS4;
-
-  -- reference
-  for t: Thread do
-    conflict[t] := referenceConflict(p.line, p.write, t);
-    if active(t) then
-      older[t] := requesterOlder(p.stamp, thread[t].stamp);
-    else
-      older[t] := false;
-    end;
-  end;
-  decide(expected, p.plain, conflict, older);
-
-  -- pipeline
+  p := captured;
   bypass(p, markOld);
   bypass(p, markLast);
   bypass(p, markNow);
@@ -479,12 +493,46 @@ begin
       older[t] := p.olderThanCurrent[t];
     end;
   end;
-  decide(actual, p.plain, conflict, older);
+  decide(d, p.plain, conflict, older);
+end;
 
-  assert actual.nack = expected.nack "snoop response differs from the reference";
+-- step 2: the snoop in S4
+procedure snoop(var acked: boolean);
+var
+  p: Snoop;
+  q: Snoop;
+  conflict: array [Thread] of boolean;
+  older: array [Thread] of boolean;
+  expected: Decision;
+  actual: Decision;
+begin
+  p := snoopS4;
+
+  -- reference
   for t: Thread do
-    assert actual.abort[t] = expected.abort[t] "snoop abort differs from the reference";
-    assert actual.pcycle[t] = expected.pcycle[t] "possible-cycle flag differs from the reference";
+    conflict[t] := referenceConflict(p.line, p.write, t);
+    if active(t) then
+      older[t] := requesterOlder(p.stamp, thread[t].stamp);
+    else
+      older[t] := false;
+    end;
+  end;
+  decide(expected, p.plain, conflict, older);
+
+  -- pipeline
+  -- The port register loads from the pins in every cycle, so with no request
+  -- in S4 an unread way is compared with any line.
+  for l: Line do
+    if !markNow.valid | l = markNow.line then
+      q := p;
+      ownLine(q, l);
+      lookup(actual, q);
+      assert actual.nack = expected.nack "snoop response differs from the reference";
+      for t: Thread do
+        assert actual.abort[t] = expected.abort[t] "snoop abort differs from the reference";
+        assert actual.pcycle[t] = expected.pcycle[t] "possible-cycle flag differs from the reference";
+      end;
+    end;
   end;
 
   for t: Thread do
@@ -558,6 +606,7 @@ begin
       p.readBit[w][t] := directory[s][w].readBit[t];
       p.writeBit[w][t] := directory[s][w].writeBit[t];
     end;
+    p.read[w] := !GATED_READ | live(s, w);
   end;
   for t: Thread do
     p.olderThanCurrent[t] := active(t) & requesterOlder(stamp, thread[t].stamp);
@@ -567,6 +616,23 @@ begin
     p.olderThanBeginNext[t] := p.beginNext[t] & requesterOlder(stamp, commandNext.stamp);
   end;
   return p;
+end;
+
+-- The request resolving while the snoop is in S3 sat in the stage ahead of
+-- resolve at the read edge, so the read enable is completed here.
+procedure macroRead(var p: Snoop; r: Request);
+begin
+  for w: Way do
+    if GATED_READ & !ENABLE_FROM_BITS
+       & r.valid & r.tx & !r.new & r.way = w & setOf(r.line) = setOf(p.line) then
+      p.read[w] := true;
+    end;
+    if p.read[w] then
+      if isundefined(p.tag[w]) then undefine macroWord[w]; else macroWord[w] := p.tag[w]; end;
+    else
+      if isundefined(macroWord[w]) then undefine p.tag[w]; else p.tag[w] := macroWord[w]; end;
+    end;
+  end;
 end;
 
 -- one resolve cycle
@@ -580,6 +646,7 @@ begin
 
   clearMark(markNow);
   if r.valid then request(r); end;
+  if snoopS3.valid then macroRead(snoopS3, r); end;
 
   acked := false;
   if snoopS4.valid then snoop(acked); end;
@@ -617,6 +684,10 @@ begin
       clearMark(markLast);
     end;
   end;
+  -- the output registers are dropped once no snoop is left to read them
+  if snoopsLeft = 0 & !snoopS3.valid then
+    undefine macroWord;
+  end;
 end;
 
 -- environment: one new input per cycle
@@ -625,12 +696,6 @@ procedure idleRequest(var r: Request);
 begin
   undefine r;
   r.valid := false;
-end;
-
-function wayHolds(l: Line; w: Way): boolean;
-begin
-  if isundefined(directory[setOf(l)][w].tag) then return false; end;
-  return directory[setOf(l)][w].tag = l;
 end;
 
 rule "idle cycle"
@@ -656,7 +721,7 @@ ruleset t: Thread; l: Line; w: Way; store: boolean; miss: boolean; new: boolean 
   rule "request"
     requestsLeft > 0
     & (new -> !exists v: Way do v != w & wayHolds(l, v) end)
-    & (!new -> wayHolds(l, w))
+    & (!new -> (wayHolds(l, w) | STRAY_MARKS))
   ==>
   var
     r: Request;
@@ -783,6 +848,7 @@ begin
   clearMark(markOld);
   clearMark(markLast);
   clearMark(markNow);
+  undefine macroWord;
   for d: Depth do
     undefine passed[d];
     passed[d].valid := false;
