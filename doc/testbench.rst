@@ -345,6 +345,55 @@ Release 1.5 has release 1.4's RTL, so its four configurations run the same
 twelve runs from the same design files, and its qualification
 (``cdu_metal_r15``) runs the qualification's bench above on the same RTL.
 
+Release 1.6 and the read gates
+==============================
+
+Release 1.6's configurations run the bench of release 1.4 with one more
+patch (``gate/bench.patch``) on the RTL with gated macro read clocks
+(``gate/design.json`` at 0.9375 ns, ``gate/design_5600.json`` at 1.071 ns).
+The bench checks function alone, so it cannot see a read gate that opens
+more often than the rule of *Flurries-CDU specification*, section Gated
+macro read clocks, needs. The patch adds two cases.
+
+``revive`` leaves line A in a way with no bit after a commit, while the L1
+keeps A there, and sends a load of A that writes bits alone against a write
+snoop for A. The load's cycle runs from four cycles before the snoop's to
+four after it, in both banks and for both threads, and once more with A's
+word written with injected parity. In half of the cases the other thread
+sends two more loads right behind the mark, so that the request registers
+no longer hold A's line once the mark has left them. The reference model and
+checker judge each outcome at the pins, so the case also runs on netlists.
+Where the load reaches the directory before the snoop's S4, the snoop must
+see it.
+
+``read_count`` starts from reset with every entry dead and holds a count of
+the read clock edges that the rule gives to each way: none for snoops of
+dead sets or of tags written outside a transaction, one for each snoop of a
+live way's set, one for a mark that writes bits alone landing in the window
+ahead of S2, none for marks that write a tag, and none once the commits have
+cleared the bits. A file bound into the bench on the RTL alone
+(``gate/read_count.sv``) counts the rising edges of each macro's ``rclk`` over
+the case and fails on any difference. On every run it also prints the share
+of way reads left in each bank.
+
+Sign-off allows twelve runs. The run ``read_gate`` holds both cases and takes
+the place of ``reset_table``, whose RTL the read gate does not change.
+``make gate-bench`` runs every run of the design file, ``reset_table``, and
+each case on its own on the gated RTL with the counter bound in, and
+requires the counter's comparison in the log. ``make gate-bench-selftest``
+builds two mutants of the gated RTL. With the read gate's enable held at 1,
+``read_count`` must fail on the edge counts. With the enable taken from the
+S2 bits alone, ``revive`` must fail on a snoop acknowledged where it had to
+be refused. ``make gate-read-share`` writes the workload's share of way
+reads per bank.
+
+The bench cannot upset a stored word, so the one case in which release 1.6
+differs from release 1.5 at the interface is not driven. An enable taken
+from the S2 bits alone is caught only by the cases with two loads behind the
+mark (12 of them failed), because a mark that is the last request on its
+channel leaves its line in the request registers, where the compare for an
+unread way still finds it.
+
 What was run
 ============
 

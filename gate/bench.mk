@@ -1,0 +1,63 @@
+# release 1.6's testbench on the gated RTL, with the read clock counter bound in
+GATE_TB := $(addprefix $(GATE_SRC)/,$(FIX_TB_SOURCES)) gate/read_count.sv
+GATE_BENCH = $(MAKE) --no-print-directory -f tb/tb.mk TB_THREADS=4 TB_FILES="$(GATE_TB)"
+GATE_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(GATE_DESIGN)"))["clocks"] if c["port"] == "clk_mesh"][0])')
+GATE_PLUSARGS = { python3 -c 'import json; print("\n".join(json.load(open("$(GATE_DESIGN)"))["bench"]["plusargs"]))'; \
+    printf '%s\n' +test=reset_table +test=revive +test=read_count; } | awk '!seen[$$0]++'
+
+.PHONY: gate-bench gate-read-share gate-bench-selftest
+
+$(GATE)/tb/obj/cdu_tb: $(GATE_SRC)/ready gate/read_count.sv
+	$(GATE_BENCH) TB_DIR=$(GATE)/tb TB_RTL="$(GATE_RTL)" tb-build
+
+# every run of the design file, release 1.4's reset table, which sign-off's twelve runs leave out here, and each case
+# of the read gate on its own
+# The read_count case passes without the counter, so its log must show the counter's comparison.
+gate-bench: $(GATE)/tb/obj/cdu_tb
+	@mkdir -p $(GATE)/tb/logs
+	@status=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed 's/+[a-z]*=//g; s/ //g'); \
+	  $(call fix_run,$<,$$plusargs +period_ns=$(GATE_PERIOD),$(GATE)/tb/logs/$$name.log) || status=1; \
+	done < <($(GATE_PLUSARGS)); \
+	grep -F 'read count: all 12 macros match' $(GATE)/tb/logs/read_count.log \
+	  || { echo "FAIL: no read clock comparison in the read_count run"; status=1; }; \
+	exit $$status
+
+# share of the macro reads left in the workload
+gate-read-share: $(GATE)/tb/obj/cdu_tb
+	@mkdir -p $(GATE)/tb/logs
+	@$(call fix_run,$<,+test=workload +period_ns=$(GATE_PERIOD),$(GATE)/tb/logs/workload_share.log)
+	@grep '^read share:' $(GATE)/tb/logs/workload_share.log > $(GATE)/tb/read_share.txt
+	@test $$(wc -l < $(GATE)/tb/read_share.txt) -eq 14 || { echo "FAIL: no read share for both banks"; exit 1; }
+	@cat $(GATE)/tb/read_share.txt
+
+# Each mutant is built on a copy of the gated RTL and must fail its case with the message given.
+GATE_MUTANTS := gate_open enable_bits_only
+GATE_MUTANT_TEST_gate_open := read_count
+GATE_MUTANT_MISS_gate_open := read count: bank [01] way [0-5]: [0-9]+ read clock edges, expected
+GATE_MUTANT_TEST_enable_bits_only := revive
+GATE_MUTANT_MISS_enable_bits_only := \(revive_[a-z0-9_]+\): snp[01]_rsp_nack 0, expected 1
+
+define gate_mutant
+$(GATE)/tb_$(1)/src/ready: $(GATE_SRC)/ready gate/mutants/$(1).patch
+	rm -rf $(GATE)/tb_$(1)/src && mkdir -p $(GATE)/tb_$(1)/src
+	cp -r $(GATE_SRC)/rtl $(GATE)/tb_$(1)/src
+	patch -s -p0 --no-backup-if-mismatch -d $(GATE)/tb_$(1)/src < gate/mutants/$(1).patch
+	touch $$@
+
+$(GATE)/tb_$(1)/obj/cdu_tb: $(GATE)/tb_$(1)/src/ready gate/read_count.sv
+	$(GATE_BENCH) TB_DIR=$(GATE)/tb_$(1) TB_RTL="$(patsubst $(GATE_SRC)/%,$(GATE)/tb_$(1)/src/%,$(GATE_RTL))" tb-build
+
+.PHONY: gate-selftest-$(1)
+
+gate-selftest-$(1): $(GATE)/tb_$(1)/obj/cdu_tb
+	@if $$(call fix_run,$$<,+test=$(GATE_MUTANT_TEST_$(1)) +period_ns=$(GATE_PERIOD),$(GATE)/tb_$(1)/$(GATE_MUTANT_TEST_$(1)).log); then \
+	  echo "FAIL: $(GATE_MUTANT_TEST_$(1)) passed on mutant $(1)"; exit 1; fi
+	@grep -m 3 -E '$(GATE_MUTANT_MISS_$(1))' $(GATE)/tb_$(1)/$(GATE_MUTANT_TEST_$(1)).log \
+	  || { echo "FAIL: mutant $(1) did not fail on '$(GATE_MUTANT_MISS_$(1))'"; exit 1; }
+endef
+
+$(foreach mutant,$(GATE_MUTANTS),$(eval $(call gate_mutant,$(mutant))))
+
+gate-bench-selftest: $(addprefix gate-selftest-,$(GATE_MUTANTS))
