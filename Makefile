@@ -297,6 +297,8 @@ include grade/grade.mk
 include spare/spare.mk
 include eco/metal/metal.mk
 include lower/lower.mk
+include gate/gate.mk
+include gate/bench.mk
 
 # project checks on release 1.2's base, with its own scan chains and parasitics
 # Release 1.2's targets for its tree, hold cells and power, each measured by the project's own scripts. The power check reads the classes that the clock tree check writes, so they run one after the other. A target that is listed by its key in signoff/pending is measured and reported but not held, and the run says so.
@@ -319,14 +321,15 @@ checks-r12:
 	    hold-correlation || status=1; \
 	exit $$status
 
-# Release 1.5 signs off release 1.4 laid out in the next die's lower outline, base and revision at 1066.7 MHz and at
-# 933.3 MHz, and the qualification of the metal-only ECO path on its base. RELEASE=1.4 signs off release 1.4's base
+# Release 1.6 signs off release 1.5 with gated macro read clocks, base and revision at 1066.7 MHz and at 933.3 MHz, and
+# the qualification of the metal-only ECO path on its base. RELEASE=1.5 signs off release 1.4 laid out in the next
+# die's lower outline, both layouts at both clocks and its qualification, RELEASE=1.4 signs off release 1.4's base
 # and revision with spare cells at both clocks and its qualification, RELEASE=1.3 signs off release 1.3's two layouts at both clocks, RELEASE=1.2 the base laid
 # out again from the fixed netlist and its floorplan revision, RELEASE=1.1 the two fixed revisions and RELEASE=1.0 the
 # base and the floorplan revision as they were released.
 # Every layout is built first, then the configurations are signed off one after the other. Checks that read a layout
 # alone run beside the sign-offs, and those that read a sign-off after them. SIGNOFF_FLAGS=--record records the figures.
-RELEASE ?= 1.5
+RELEASE ?= 1.6
 SIGNOFF_FLAGS ?=
 SIGNOFF_CONFIGS_1.0 := $(TOP) $(TOP)_eco
 SIGNOFF_CONFIGS_1.1 := $(TOP)_fix $(TOP)_eco_fix
@@ -334,6 +337,7 @@ SIGNOFF_CONFIGS_1.2 := $(TOP)_r12 $(TOP)_eco_r12
 SIGNOFF_CONFIGS_1.3 := $(GRADE_CONFIGS)
 SIGNOFF_CONFIGS_1.4 := $(SPARE_CONFIGS) $(TOP)_metal_trial
 SIGNOFF_CONFIGS_1.5 := $(LOWER_CONFIGS) $(TOP)_metal_r15
+SIGNOFF_CONFIGS_1.6 := $(GATE_CONFIGS) $(TOP)_metal_r16
 SIGNOFF_LAYOUTS_1.0 := $(FLOW)/final.gds eco handoff-base handoff-eco
 SIGNOFF_LAYOUTS_1.1 := $(FLOW)/final.gds eco fix fix-synth handoff-fix handoff-eco_fix
 SIGNOFF_LAYOUTS_1.2 := $(R12)/final.gds eco-r12 fix-synth handoff-r12 handoff-eco_r12
@@ -342,16 +346,21 @@ SIGNOFF_LAYOUTS_1.4 := $(GRADE_BASE)/final.def $(SPARE_BASE)/final.gds eco-spare
     handoff-r14 handoff-eco_r14 handoff-metal
 SIGNOFF_LAYOUTS_1.5 := $(SPARE_BASE)/final.def $(SPARE_ECO)/final.def $(LOWER_BASE)/final.gds eco-lower spare-synth metal-synth \
     metal-lower handoff-r15 handoff-eco_r15 handoff-metal_r15
+SIGNOFF_LAYOUTS_1.6 := $(LOWER_BASE)/final.def $(LOWER_ECO)/final.def $(GATE_BASE)/final.gds eco-gate gate-synth gate-metal-synth \
+    metal-gate handoff-r16 handoff-eco_r16 handoff-metal_r16
 SIGNOFF_LAYOUT_CHECKS_1.3 := $(addprefix layout-checks-,$(GRADE_CONFIGS))
 SIGNOFF_LAYOUT_CHECKS_1.4 := $(addprefix layout-checks-,$(SIGNOFF_CONFIGS_1.4)) reset-table-selftest metal-bench-selftest
 SIGNOFF_LAYOUT_CHECKS_1.5 := $(addprefix layout-checks-,$(SIGNOFF_CONFIGS_1.5)) check-band-tracks-r15 check-band-tracks-selftest \
     reset-table-selftest metal-bench-selftest
+SIGNOFF_LAYOUT_CHECKS_1.6 := $(addprefix layout-checks-,$(SIGNOFF_CONFIGS_1.6)) check-band-tracks-r16 check-band-tracks-selftest \
+    gate-bench gate-bench-selftest gate-read-share
 SIGNOFF_CHECKS_1.0 := checks checks-eco
 SIGNOFF_CHECKS_1.1 := checks-fix checks-eco-fix
 SIGNOFF_CHECKS_1.2 := checks-r12 checks-eco-r12
 SIGNOFF_CHECKS_1.3 := $(addprefix signoff-checks-,$(GRADE_CONFIGS))
 SIGNOFF_CHECKS_1.4 := $(addprefix signoff-checks-,$(SIGNOFF_CONFIGS_1.4))
 SIGNOFF_CHECKS_1.5 := $(addprefix signoff-checks-,$(SIGNOFF_CONFIGS_1.5))
+SIGNOFF_CHECKS_1.6 := $(addprefix signoff-checks-,$(SIGNOFF_CONFIGS_1.6))
 
 signoff: $(SIGNOFF_LAYOUTS_$(RELEASE))
 	@test -n "$(SIGNOFF_CONFIGS_$(RELEASE))" || { echo "no release $(RELEASE)"; exit 1; }

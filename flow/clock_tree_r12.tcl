@@ -147,6 +147,9 @@ foreach inst [$block getInsts] {
 # Each gate's flops are split into groups of at most CTS_GATE_GROUP, and each group gets a gate of its own at its centre, with the same clock, enable and test inputs. A macro write clock keeps its one gate, placed beside the macro's clock pin, and a large one, since the pin alone is 25 fF.
 set gate_master [$db findMaster $::env(CTS_GATE_CELL)]
 set gates {}
+set read_gates {}
+set read_leaves {}
+set read_pins {}
 set clones 0
 foreach gate [get_cells -hierarchical -filter "is_clock_gate==1"] {
     set inst [$block findInst [get_full_name $gate]]
@@ -163,6 +166,21 @@ foreach gate [get_cells -hierarchical -filter "is_clock_gate==1"] {
         }
     }
     $inst swapMaster $gate_master
+    # A read gate stands where a branch buffer would, fed by its tap, with a leaf of its own beside the macro, so
+    # that the macro's read clock keeps the registers' depth. Its pin is 25 fF, too much for the gate alone.
+    if {[llength $macro_pins] == 1 && [info exists ::env(CTS_READ_GATE_CELL)]
+        && [[[lindex $macro_pins 0] getMTerm] getName] eq $::env(CTS_READ_CLOCK_PIN)} {
+        set pin [lindex $macro_pins 0]
+        $inst swapMaster [$db findMaster $::env(CTS_READ_GATE_CELL)]
+        place_at $inst {*}[iterm_location $pin]
+        $pin disconnect
+        set name clock_macro_[string map {. _} [[$pin getInst] getName]]
+        $pin connect [add_clock_buffer $name $::env(CTS_MACRO_BUFFER) {*}[iterm_location $pin] $gated]
+        lappend read_gates $inst
+        lappend read_leaves [$block findInst $name]
+        lappend read_pins $pin
+        continue
+    }
     if {[llength $macro_pins]} {
         $inst swapMaster [$db findMaster $::env(CTS_WRITE_GATE_CELL)]
         place_at $inst {*}[iterm_location [lindex $macro_pins 0]]
@@ -195,6 +213,9 @@ foreach gate [get_cells -hierarchical -filter "is_clock_gate==1"] {
     }
 }
 puts "clock gates: [llength $gates] after cloning, $clones clones, [llength $macro_clocks] macro read clocks"
+if {[llength $read_gates]} {
+    puts "read gates: [llength $read_gates], each with a leaf beside its macro"
+}
 
 # port registers
 # A free-running flop whose data comes straight from an input port outside CTS_PORT_EXCLUDE, through buffers or inverters alone, gets leaf buffers of its own, which the balance below holds CTS_PORT_OFFSET ps ahead of the mean, so that it needs less hold delay behind the port's zero minimum delay.
@@ -350,8 +371,14 @@ foreach tap [lsort -integer [dict keys $stretch]] {
     }
     puts "[[lindex $tap_nets $tap] getName]: [llength $groups] branches, [llength $drivers] leaf buffers and gates"
 }
+foreach inst $read_gates {
+    lassign [iterm_location [clock_iterm $inst]] x y
+    set tap [expr {min($taps - 1, max(0, int(($x - $core_x) / $tap_pitch)))}]
+    [clock_iterm $inst] disconnect
+    [clock_iterm $inst] connect [lindex $tap_nets $tap]
+}
 
-set tree_insts [concat [lmap net $trunk_nets { driver_of $net }] $branches $leaves $gates]
+set tree_insts [concat [lmap net $trunk_nets { driver_of $net }] $branches $leaves $gates $read_gates $read_leaves]
 global_connect
 detailed_placement
 keep_on_layers $::env(CTS_TRUNK_LAYERS) [lmap net $trunk_nets { $net getName }]
@@ -433,6 +460,7 @@ for {set round 0} {$round < 6} {incr round} {
     estimate_parasitics -placement
 }
 
+
 # clock slew
 # The driver of every clock net with a pin over the aim is sized up, round by round.
 set sizes $::env(CTS_SIZES)
@@ -489,6 +517,10 @@ stage_report taps [lmap net $tap_nets { driver_of $net }]
 stage_report branches $branches
 stage_report leaves $leaves
 stage_report gates $gates
+if {[llength $read_gates]} {
+    stage_report "read gates" $read_gates
+    stage_report "read leaves" $read_leaves
+}
 
 set registers {}
 set ported {}
@@ -504,7 +536,7 @@ puts [format "registers: %d, arrival %.1f to %.1f ps, mean %.1f" [llength $regis
     [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $register_mean]
 puts [format "port registers: %d, offset from the mean %.1f to %.1f ps" [llength $ported] \
     [expr {[tcl::mathfunc::min {*}$ported] - $register_mean}] [expr {[tcl::mathfunc::max {*}$ported] - $register_mean}]]
-foreach iterm $macro_clocks {
+foreach iterm [concat $macro_clocks $read_pins] {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     puts [format "%s: arrival %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }

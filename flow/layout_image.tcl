@@ -54,6 +54,20 @@ if {![info exists ::env(MARK_CELLS)] || $::env(MARK_CELLS) eq ""} {
     if {$marked eq {}} {
         error "no instance matches MARK_CELLS ($::env(MARK_CELLS))"
     }
+
+    # cells of MARK_CLOCK_CELLS in a colour of their own, those of the first pattern labelled with MARK_CLOCK_LABEL
+    set clock_marked {}
+    set clock_labels {}
+    foreach pattern [expr {[info exists ::env(MARK_CLOCK_CELLS)] ? $::env(MARK_CLOCK_CELLS) : ""}] {
+        set found [lmap inst [$block getInsts] { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }]
+        if {$found eq {}} {
+            error "no instance matches $pattern of MARK_CLOCK_CELLS"
+        }
+        if {$clock_marked eq {}} {
+            set clock_labels $found
+        }
+        lappend clock_marked {*}[lmap inst $found { $inst getName }]
+    }
     set units [expr {double([$block getDbUnitsPerMicron])}]
 
     # Highlights and labels are refused outside the GUI, so the picture is drawn from a GUI session that closes once the script is done.
@@ -61,6 +75,14 @@ if {![info exists ::env(MARK_CELLS)] || $::env(MARK_CELLS) eq ""} {
     gui::show {
         foreach name $marked {
             gui::highlight_inst $name 3
+        }
+        foreach name $clock_marked {
+            gui::highlight_inst $name 1
+        }
+        foreach inst $clock_labels {
+            set box [$inst getBBox]
+            gui::add_label [expr {[$box xMin] / $units}] [expr {[$box yMax] / $units + 0.5}] $::env(MARK_CLOCK_LABEL) \
+                "bottom center" yellow 10
         }
         dict for {group edges} $east {
             set x [expr {[tcl::mathfunc::max {*}$edges] / $units + 0.25}]

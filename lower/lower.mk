@@ -73,15 +73,16 @@ BAND_TRACKS_ROUTE_eco := $(LOWER_ECO)/4_repair.odb
 
 check-band-tracks-r15: $(LOWER)/band_tracks_base.txt $(LOWER)/band_tracks_eco.txt
 
+# $(1) is the report's folder, $(2) the layout's name and $(3) its global route
 define band_tracks
-$(LOWER)/band_tracks_$(1).txt: $(BAND_TRACKS_ROUTE_$(1)) scripts/band_tracks.tcl scripts/check_common.tcl
-	-IN=$(BAND_TRACKS_ROUTE_$(1)) REPORT=$(LOWER)/band_tracks_$(1).tsv BIN=10 MIN_FREE=$(BAND_TRACKS_MIN_FREE) \
+$(1)/band_tracks_$(2).txt: $(3) scripts/band_tracks.tcl scripts/check_common.tcl
+	-IN=$(3) REPORT=$(1)/band_tracks_$(2).tsv BIN=10 MIN_FREE=$(BAND_TRACKS_MIN_FREE) \
 	    $(LAYOUT) scripts/band_tracks.tcl > $$@.new 2>&1
 	@grep -E '^(core|south|north|whole|FAIL)' $$@.new || true
 	@test "$$$$(tail -n 1 $$@.new)" = passed || { echo "FAIL: band tracks, see $$@.new"; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach layout,base eco,$(eval $(call band_tracks,$(layout))))
+$(foreach layout,base eco,$(eval $(call band_tracks,$(LOWER),$(layout),$(BAND_TRACKS_ROUTE_$(layout)))))
 
 # The check must fail on a bar that no layout meets and on a database without a global route.
 check-band-tracks-selftest: $(BAND_TRACKS_ROUTE_base) $(LOWER_BASE)/6_detail_place.odb
