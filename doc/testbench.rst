@@ -353,7 +353,7 @@ patch (``gate/bench.patch``) on the RTL with gated macro read clocks
 (``gate/design.json`` at 0.9375 ns, ``gate/design_5600.json`` at 1.071 ns).
 The bench checks function alone, so it cannot see a read gate that opens
 more often than the rule of *Flurries-CDU specification*, section Gated
-macro read clocks, needs. The patch adds two cases.
+macro read clocks, needs. The patch adds three cases.
 
 ``revive`` leaves line A in a way with no bit after a commit, while the L1
 keeps A there, and sends a load of A that writes bits alone against a write
@@ -366,6 +366,16 @@ checker judge each outcome at the pins, so the case also runs on netlists.
 Where the load reaches the directory before the snoop's S4, the snoop must
 see it.
 
+``parity_flag`` checks the parity flag that stands in for the word of a way
+left unread. Line A is placed with one parity and line B with the other, both
+outside a transaction, and A is then revived against a write snoop to another
+line of its set in the same cycle, so that only A's flag can make the snoop
+hit. B goes either into another way of A's set or into A's way of another
+set. In the second form B's tag write comes from zero to three cycles after
+a commit, and at one cycle it meets the clearing of the thread's bits, when
+every row's clock runs. A is placed in sets 0 and 10 of both banks, and in
+set 21 for the first form.
+
 ``read_count`` starts from reset with every entry dead and holds a count of
 the read clock edges that the rule gives to each way: none for snoops of
 dead sets or of tags written outside a transaction, one for each snoop of a
@@ -376,16 +386,17 @@ cleared the bits. A file bound into the bench on the RTL alone
 the case and fails on any difference. On every run it also prints the share
 of way reads left in each bank.
 
-Sign-off allows twelve runs. The run ``read_gate`` holds both cases and takes
-the place of ``reset_table``, whose RTL the read gate does not change.
+Sign-off allows twelve runs. The run ``read_gate`` holds the three cases and
+takes the place of ``reset_table``, whose RTL the read gate does not change.
 ``make gate-bench`` runs every run of the design file, ``reset_table``, and
-each case on its own on the gated RTL with the counter bound in, and
-requires the counter's comparison in the log. ``make gate-bench-selftest``
-builds two mutants of the gated RTL. With the read gate's enable held at 1,
-``read_count`` must fail on the edge counts. With the enable taken from the
-S2 bits alone, ``revive`` must fail on a snoop acknowledged where it had to
-be refused. ``make gate-read-share`` writes the workload's share of way
-reads per bank.
+each case on its own on the gated RTL with the counter bound in, and requires
+the counter's comparison in the log. ``make gate-bench-selftest`` builds four
+mutants of the gated RTL. With the read gate's enable held at 1,
+``read_count`` must fail on the edge counts. With the enable taken from the S2
+bits alone, ``revive`` must fail on a snoop acknowledged where it had to be
+refused. With the set or the way compare of the flag write held at 1,
+``parity_flag`` must fail on a snoop response in the cases of that form.
+``make gate-read-share`` writes the workload's share of way reads per bank.
 
 The bench cannot upset a stored word, so the one case in which release 1.6
 differs from release 1.5 at the interface is not driven. An enable taken

@@ -3,7 +3,7 @@ GATE_TB := $(addprefix $(GATE_SRC)/,$(FIX_TB_SOURCES)) gate/read_count.sv
 GATE_BENCH = $(MAKE) --no-print-directory -f tb/tb.mk TB_THREADS=4 TB_FILES="$(GATE_TB)"
 GATE_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(GATE_DESIGN)"))["clocks"] if c["port"] == "clk_mesh"][0])')
 GATE_PLUSARGS = { python3 -c 'import json; print("\n".join(json.load(open("$(GATE_DESIGN)"))["bench"]["plusargs"]))'; \
-    printf '%s\n' +test=reset_table +test=revive +test=read_count; } | awk '!seen[$$0]++'
+    printf '%s\n' +test=reset_table +test=revive +test=parity_flag +test=read_count; } | awk '!seen[$$0]++'
 
 .PHONY: gate-bench gate-read-share gate-bench-selftest
 
@@ -33,11 +33,15 @@ gate-read-share: $(GATE)/tb/obj/cdu_tb
 	@cat $(GATE)/tb/read_share.txt
 
 # Each mutant is built on a copy of the gated RTL and must fail its case with the message given.
-GATE_MUTANTS := gate_open enable_bits_only
+GATE_MUTANTS := gate_open enable_bits_only flag_set flag_way
 GATE_MUTANT_TEST_gate_open := read_count
 GATE_MUTANT_MISS_gate_open := read count: bank [01] way [0-5]: [0-9]+ read clock edges, expected
 GATE_MUTANT_TEST_enable_bits_only := revive
 GATE_MUTANT_MISS_enable_bits_only := \(revive_[a-z0-9_]+\): snp[01]_rsp_nack 0, expected 1
+GATE_MUTANT_TEST_flag_set := parity_flag
+GATE_MUTANT_MISS_flag_set := \(parity_flag_set_[a-z0-9_]+\): snp[01]_rsp_nack [01], expected [01]
+GATE_MUTANT_TEST_flag_way := parity_flag
+GATE_MUTANT_MISS_flag_way := \(parity_flag_way_[a-z0-9_]+\): snp[01]_rsp_nack [01], expected [01]
 
 define gate_mutant
 $(GATE)/tb_$(1)/src/ready: $(GATE_SRC)/ready gate/mutants/$(1).patch
