@@ -1483,9 +1483,10 @@ Expected power
 --------------
 
 The workload run on the gated RTL (4000 cycles at 0.9375 ns with both snoop
-channels busy every cycle) counts the way slots read in each bank. Each bank's
-read clocks draw 17.2 mW at 1066.7 MHz (15.1 mW at 933.3 MHz) when every
-slot is read, and their power falls with the share of slots read.
+channels busy every cycle) counts the read clock edges of each macro (``make
+gate-read-share``). Each bank's read clocks draw 17.2 mW at 1066.7 MHz (15.1
+mW at 933.3 MHz) when every slot is read, and their power falls with the
+share of slots read.
 
 .. list-table::
    :header-rows: 1
@@ -1501,18 +1502,18 @@ slot is read, and their power falls with the share of slots read.
      - 0.55 mW
      - 0.48 mW
    * - 1
-     - 1,524 of 24,000
-     - 6.3%
-     - 1.09 mW
-     - 0.96 mW
+     - 752 of 24,000
+     - 3.1%
+     - 0.54 mW
+     - 0.47 mW
    * - Both
-     - 2,296 of 48,000
-     - 4.8%
-     - 1.6 mW
-     - 1.4 mW
+     - 1,524 of 48,000
+     - 3.2%
+     - 1.09 mW
+     - 0.95 mW
 
-Against release 1.5's 34.4 mW and 30.1 mW that saves about 32.8 mW at
-1066.7 MHz and 28.7 mW at 933.3 MHz, less what the 12 gates, 12 leaves, 384
+Against release 1.5's 34.4 mW and 30.1 mW that saves about 33.3 mW at
+1066.7 MHz and 29.1 mW at 933.3 MHz, less what the 12 gates, 12 leaves, 384
 flags and the enable logic draw. The power goal needs about 7.6 mW at
 1066.7 MHz and 6.8 mW at 933.3 MHz. The figures rest on the macro's
 typical-only view and are estimates. Sign-off's power by class (clock,
@@ -1576,6 +1577,17 @@ stand within 3 um of the line whatever the draw, and at half density they
 spread over at least 3.5 um, so they cannot form release 1.5's column. The
 same setting gave 17 tracks of overflow on release 1.6's base and 15 on
 release 1.5's netlist, against 45 with release 1.5's setting.
+
+Clock tree
+----------
+
+Release 1.6's placement clones the gates of the miss entries' lines more
+than release 1.5's (737 gates against 607), and under release 1.5's 16 trunk
+taps branch buffers at their largest size drove up to 11 gates sized to
+ICGx8DC. Twenty gate clock pins then passed the 60 ps slew limit at SS, and
+the registers' arrivals spread over 50 ps. Release 1.6's trunk has 32 taps
+10.5 um apart, one level more, which halves the load of each tap and each
+branch. Every other tree setting is release 1.5's.
 
 The revision is made on the new base by release 1.5's ECO. It takes its L2
 pins from release 1.4's revision, adds or moves at most 4% of the instances,

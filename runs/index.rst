@@ -360,6 +360,33 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 8,882
      - :doc:`release_1_5`
+   * - Release 1.6, first base, release 1.5's L2 band
+     - global route
+     - +2.3 (flow)
+     - n/a
+     - +13.8 (flow)
+     - 272
+     - n/a
+     - n/a
+     - :doc:`gated_read`
+   * - Release 1.6, L2 band of 6 um at half density
+     - global route
+     - +4.8 (flow)
+     - n/a
+     - +13.4 (flow)
+     - 17
+     - n/a
+     - n/a
+     - :doc:`gated_read`
+   * - Release 1.5's netlist, L2 band of 6 um at half density
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 15
+     - n/a
+     - n/a
+     - :doc:`gated_read`
 
 The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision, the releases and release 1.3's builds are sign-off's, as are release 1.4's and 1.5's whole sign-offs; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
