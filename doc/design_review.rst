@@ -245,7 +245,7 @@ testbench, and the protocol and pipeline models are described in
      - Bank 0, set 5, way 2 holds line A's tag with no bit after thread 0's commit, and the L1 keeps A in way 2. A write snoop for A and thread 1's load of A, which writes bits alone to way 2, are accepted in the same cycle. The entry is dead in S2, so way 2 is not read and the macro still shows an earlier read's word (line B). The load resolves with the snoop and adds thread 1's R bit, but the hit comes from line B's word, so the snoop is acked and the conflict is missed. The enable cannot see the load, which is held only in the core port register during S2.
      - high
      - The enable takes the S2 bits and the marks of the two request stages that S2 holds. Where a way was not read, S3 takes its hit from the line of the mark that resolves in S4 and its parity from a flag per entry, loaded with the parity injection at each tag write and never reset (384 flops). The interface states the one case that differs, an upset in the word of a dead entry that such a mark revives.
-     - The locked testbench on the gated RTL and netlists (sign-off's bench stage). Bench run revive (a patch to a copy of the bench), seen to fail on an enable from the S2 bits alone. The pipeline model with the gated read, its stored-tag invariant, and its self-test with the enable from the bits alone.
+     - The locked testbench on the gated RTL and netlists (sign-off's bench stage). Bench case revive (a patch to a copy of the bench), seen to fail on an enable from the S2 bits alone, and bench case parity_flag, seen to fail on a flag written in every set or every way. The pipeline model with the gated read, its stored-tag invariant, and its self-test with the enable from the bits alone.
    * - W2
      - The read gate was to drive the macro's ``rclk`` pin in the place of its leaf. The pin is about 25 fF, and at SS an ICGx4 meets the 60 ps slew limit only up to about 11.5 fF, so all twelve read clock pins would fail the slew check. A buffer added later by the tree builder would have put the gate a stage earlier than the timing plan assumed.
      - high

@@ -373,8 +373,9 @@ line of its set in the same cycle, so that only A's flag can make the snoop
 hit. B goes either into another way of A's set or into A's way of another
 set. In the second form B's tag write comes from zero to three cycles after
 a commit, and at one cycle it meets the clearing of the thread's bits, when
-every row's clock runs. A is placed in sets 0 and 10 of both banks, and in
-set 21 for the first form.
+every row's clock runs. A is placed in sets 0 and 10 of both banks, and for
+the first form also in set 21 and in each of the six ways, because a flag
+write that ignores the way corrupts only the ways that a case then revives.
 
 ``read_count`` starts from reset with every entry dead and holds a count of
 the read clock edges that the rule gives to each way: none for snoops of
