@@ -321,6 +321,64 @@ section `Spare cells and the revision field`_ holds for release 1.5, on its
 own base, and was qualified there (``make metal-lower``, configuration
 ``cdu_metal_r15``, change list ``eco/metal/changes_r15.txt``).
 
+Release 1.6 for the next die
+============================
+
+Release 1.6 serves the next die in place of release 1.5, in the same strip
+of 337.068 by 50.760 um, and release 1.4 stays the hand-off for the present
+die. It is release 1.5 with the read clock of each directory macro gated in
+the cycles where a snoop cannot use that way's word (*Flurries-CDU
+specification*, section Gated macro read clocks). Its views are written
+under ``build/handoff/r16`` and ``build/handoff/eco_r16``.
+
+Pins, power mesh, bump sites, scan ports and the revision field (0x01) are
+release 1.5's, and the project's pin check holds every ``core_*``, ``snp*``
+and ``l2_*`` pin of each release 1.6 layout at the x, layer, shape and order
+of release 1.5's same layout, and the 130 west pins in their order. The top
+level connects to it unchanged.
+
+One outcome at the interface differs from release 1.5. A request that marks
+a line without a tag write (tx = 1, new = 0) and resolves with a snoop may
+find its way unread, and the snoop then takes that way's tag from the
+request's line and its parity from the parity with which the tag was last
+written. An upset of the stored word after that write is then not seen by
+that snoop, and the next snoop that reads the entry finds it (*Flurries-CDU
+interface*, section Snoop decisions). Every other outcome is release 1.5's.
+
+The trunk has 32 taps where release 1.5's has 16, one level more, so the
+clock reaches the registers about 11 ps later. Clock arrival from the
+``clk_mesh`` pin, from the project's clock tree report without derates, and
+the block's power and static drop from sign-off of release 1.6's base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (``r15``)
+     - Release 1.6 (``r16``)
+   * - Mean clock arrival, SS / TT / FF
+     - 311.1 / 245.8 / 211.7 ps
+     - 321.8 / 254.9 / 220.2 ps
+   * - Power at 1066.7 MHz
+     - 75.18 mW
+     - 43.05 mW
+   * - Power at 933.3 MHz
+     - 67.70 mW
+     - 39.65 mW
+   * - Static drop, VDD / VSS, at 1066.7 MHz
+     - 2.11% / 2.65%
+     - 1.18% / 1.21%
+   * - Static drop, VDD / VSS, at 933.3 MHz
+     - 1.92% / 2.41%
+     - 1.06% / 1.08%
+
+The power figures rest on the macro's typical-only view and are estimates.
+The scan chains hold 652 or 653 flops on chains 0 to 14 and 72 on chain 15.
+The spare clusters keep their names and kinds, and every standard cell lies
+within 20.0 um of a cluster. The metal-only procedure holds for release 1.6
+on its own base, and was qualified there (``make metal-gate``, configuration
+``cdu_metal_r16``, change list ``eco/metal/changes_r16.txt``).
+
 Hand-off views
 ==============
 

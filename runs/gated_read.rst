@@ -117,15 +117,17 @@ the line and spreads them over at least 3.5 um.
      - 45 tracks on 44 gcell edges
 
 The same setting on two netlists gave 17 and 15 tracks, so the figure no
-longer rests on one placement's draw. The base went on with it (setup
-+4.8 ps after the global route's repair, then +29.8 ps in the flow's
-extraction after detailed routing, with no violation).
+longer rests on one placement's draw. The base went on with it, on release
+1.5's tree (setup +4.8 ps after the global route's repair, then +29.8 ps in
+the flow's extraction after detailed routing, with no violation).
 
-The revision on this base ended its first global route with no overflow in
-any band, where release 1.5's had 23 tracks, and its L2 paths at -14.6 ps
-before repair. After the repair the route ended with 29 tracks (south band
-9, middle 16, north 4), against release 1.5's 61, and the detailed router
-cleared them. The map of the first route is ``doc/images/eco_r16_trial_congestion.png``.
+The revision on this base, before the tree's change below, ended its first
+global route with no overflow in any band, where release 1.5's had 23
+tracks, and after its repair with 29 tracks (south band 9, middle 16, north
+4), against release 1.5's 61. On the released base the two figures are 1
+and 37 tracks (*Runs*, section Release 1.6), and the detailed router cleared
+them. The map of the released revision's first route is
+``doc/images/eco_r16_trial_congestion.png``.
 
 Clock tree
 ----------

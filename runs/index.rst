@@ -387,8 +387,35 @@ that stock blocks do not have, and area is the standard-cell area.
      - n/a
      - n/a
      - :doc:`gated_read`
+   * - Release 1.6, base at 1066.7 and 933.3 MHz (``cdu_r16``, ``cdu_r16_5600``), commit 1df547b
+     - whole sign-off
+     - +37.2 / +153.1
+     - 0
+     - +12.1
+     - 17
+     - 0
+     - 9,203
+     - :doc:`release_1_6`
+   * - Release 1.6, revision at 1066.7 and 933.3 MHz (``cdu_eco_r16``, ``cdu_eco_r16_5600``), commit 1df547b
+     - whole sign-off
+     - +18.7 / +92.1
+     - 0
+     - +7.7
+     - 37
+     - 0
+     - 9,256
+     - :doc:`release_1_6`
+   * - Release 1.6, qualification (``cdu_metal_r16``), commit 1df547b
+     - whole sign-off
+     - +37.2
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - 9,203
+     - :doc:`release_1_6`
 
-The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision, the releases and release 1.3's builds are sign-off's, as are release 1.4's and 1.5's whole sign-offs; the others are the
+The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision, the releases and release 1.3's builds are sign-off's, as are release 1.4's, 1.5's and 1.6's whole sign-offs; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
 buffers; sign-off's cell area leaves out fill, decap and taps. The overflow of release 1.1's rows is that of the fix's incremental global route, and that of release 1.2's revision the edges of its own global route.
 

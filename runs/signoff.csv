@@ -215,6 +215,42 @@ cdu_eco_r15_5600,setup_slack_ns,0.095342
 cdu_eco_r15_5600,synth_cells,50795
 cdu_eco_r15_5600,timed_endpoints,40666
 cdu_eco_r15_5600,wire_length_um,597626
+cdu_eco_r16,bench_cycles,4000
+cdu_eco_r16,bench_marks_per_cycle,2
+cdu_eco_r16,bench_outstanding_misses_peak,52
+cdu_eco_r16,bench_snoop_latency_max_cycles,5
+cdu_eco_r16,bench_snoop_lookups_per_cycle,2
+cdu_eco_r16,cell_area_um2,9256.32
+cdu_eco_r16,core_area_um2,16276.5
+cdu_eco_r16,die_area_um2,17109.6
+cdu_eco_r16,excepted_endpoints,240
+cdu_eco_r16,exceptions,10
+cdu_eco_r16,hold_slack_ns,0.007693
+cdu_eco_r16,max_delays_ns,14.9375
+cdu_eco_r16,period_ns,0.9375
+cdu_eco_r16,power_mw,43.1874
+cdu_eco_r16,setup_slack_ns,0.018655
+cdu_eco_r16,synth_cells,52797
+cdu_eco_r16,timed_endpoints,42534
+cdu_eco_r16,wire_length_um,565259
+cdu_eco_r16_5600,bench_cycles,4000
+cdu_eco_r16_5600,bench_marks_per_cycle,2
+cdu_eco_r16_5600,bench_outstanding_misses_peak,52
+cdu_eco_r16_5600,bench_snoop_latency_max_cycles,5
+cdu_eco_r16_5600,bench_snoop_lookups_per_cycle,2
+cdu_eco_r16_5600,cell_area_um2,9256.32
+cdu_eco_r16_5600,core_area_um2,16276.5
+cdu_eco_r16_5600,die_area_um2,17109.6
+cdu_eco_r16_5600,excepted_endpoints,240
+cdu_eco_r16_5600,exceptions,10
+cdu_eco_r16_5600,hold_slack_ns,0.007693
+cdu_eco_r16_5600,max_delays_ns,15.071
+cdu_eco_r16_5600,period_ns,1.071
+cdu_eco_r16_5600,power_mw,39.7713
+cdu_eco_r16_5600,setup_slack_ns,0.09208
+cdu_eco_r16_5600,synth_cells,52797
+cdu_eco_r16_5600,timed_endpoints,42534
+cdu_eco_r16_5600,wire_length_um,565259
 cdu_fix,bench_cycles,4000
 cdu_fix,bench_marks_per_cycle,2
 cdu_fix,bench_outstanding_misses_peak,52
@@ -251,6 +287,24 @@ cdu_metal_r15,setup_slack_ns,0.027282
 cdu_metal_r15,synth_cells,50373
 cdu_metal_r15,timed_endpoints,40668
 cdu_metal_r15,wire_length_um,589227
+cdu_metal_r16,bench_cycles,4000
+cdu_metal_r16,bench_marks_per_cycle,2
+cdu_metal_r16,bench_outstanding_misses_peak,52
+cdu_metal_r16,bench_snoop_latency_max_cycles,5
+cdu_metal_r16,bench_snoop_lookups_per_cycle,2
+cdu_metal_r16,cell_area_um2,9203.1
+cdu_metal_r16,core_area_um2,16276.5
+cdu_metal_r16,die_area_um2,17109.6
+cdu_metal_r16,excepted_endpoints,240
+cdu_metal_r16,exceptions,10
+cdu_metal_r16,hold_slack_ns,0.012057
+cdu_metal_r16,max_delays_ns,14.9375
+cdu_metal_r16,period_ns,0.9375
+cdu_metal_r16,power_mw,43.0537
+cdu_metal_r16,setup_slack_ns,0.0372
+cdu_metal_r16,synth_cells,53292
+cdu_metal_r16,timed_endpoints,42536
+cdu_metal_r16,wire_length_um,559380
 cdu_metal_trial,bench_cycles,4000
 cdu_metal_trial,bench_marks_per_cycle,2
 cdu_metal_trial,bench_outstanding_misses_peak,52
@@ -359,3 +413,39 @@ cdu_r15_5600,setup_slack_ns,0.160782
 cdu_r15_5600,synth_cells,50795
 cdu_r15_5600,timed_endpoints,40666
 cdu_r15_5600,wire_length_um,589099
+cdu_r16,bench_cycles,4000
+cdu_r16,bench_marks_per_cycle,2
+cdu_r16,bench_outstanding_misses_peak,52
+cdu_r16,bench_snoop_latency_max_cycles,5
+cdu_r16,bench_snoop_lookups_per_cycle,2
+cdu_r16,cell_area_um2,9203.1
+cdu_r16,core_area_um2,16276.5
+cdu_r16,die_area_um2,17109.6
+cdu_r16,excepted_endpoints,240
+cdu_r16,exceptions,10
+cdu_r16,hold_slack_ns,0.012057
+cdu_r16,max_delays_ns,14.9375
+cdu_r16,period_ns,0.9375
+cdu_r16,power_mw,43.0533
+cdu_r16,setup_slack_ns,0.0372
+cdu_r16,synth_cells,52797
+cdu_r16,timed_endpoints,42534
+cdu_r16,wire_length_um,559178
+cdu_r16_5600,bench_cycles,4000
+cdu_r16_5600,bench_marks_per_cycle,2
+cdu_r16_5600,bench_outstanding_misses_peak,52
+cdu_r16_5600,bench_snoop_latency_max_cycles,5
+cdu_r16_5600,bench_snoop_lookups_per_cycle,2
+cdu_r16_5600,cell_area_um2,9203.1
+cdu_r16_5600,core_area_um2,16276.5
+cdu_r16_5600,die_area_um2,17109.6
+cdu_r16_5600,excepted_endpoints,240
+cdu_r16_5600,exceptions,10
+cdu_r16_5600,hold_slack_ns,0.012057
+cdu_r16_5600,max_delays_ns,15.071
+cdu_r16_5600,period_ns,1.071
+cdu_r16_5600,power_mw,39.6536
+cdu_r16_5600,setup_slack_ns,0.153072
+cdu_r16_5600,synth_cells,52797
+cdu_r16_5600,timed_endpoints,42534
+cdu_r16_5600,wire_length_um,559178
