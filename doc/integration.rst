@@ -53,7 +53,8 @@ The core (its L1 and transaction control) must do the following.
 * Replay every outstanding miss, transactional or not, on a notification
   with cause reset, because the mesh reset forgets them.
 * Take notifications, because ``core_cmd_ready`` stays low while either
-  thread has more than five waiting.
+  thread's queue of 16 holds more than five, not counting the output buffer
+  (section Notifications).
 * End each transaction with a commit or an abort command, including one
   that was already aborted, and read the answer. A commit can be answered
   committed 0.
@@ -481,7 +482,7 @@ Liberty models do not depend on the period.
      - Timing model of the block's ports at SS, TT and FF, in function.
    * - SPEF
      - ``cdu_slow.spef``, ``cdu_fast.spef``
-     - Parasitics extracted from the final layout, for the slow and the fast corner.
+     - Parasitics of the final layout. Both files hold the kit's single nominal extraction, with the same R and C, so the top level applies its own RC corner margin.
    * - SDC
      - ``cdu_func.sdc``, ``cdu_shift.sdc``, and for releases 1.3 to 1.5 ``cdu_func_933.sdc``
      - The block's constraints for function and for scan shift, with the port budgets counted from the layout's mean clock arrival. From release 1.3, ``cdu_func.sdc`` is at 1066.7 MHz and ``cdu_func_933.sdc`` at 933.3 MHz.

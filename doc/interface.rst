@@ -255,7 +255,7 @@ Transaction commands and notifications
      - out
      - 1
      - ``clk_mesh``
-     - Low in reset, and while more than five notifications of one thread wait (`Notifications`_).
+     - Low in reset, and while either thread's queue of 16 holds more than five notifications, not counting the output buffer (`Notifications`_).
    * - ``core_cmd_op``
      - in
      - 2
@@ -611,8 +611,9 @@ X, a fixed number of cycles after it is accepted.
 Within one resolve cycle the effects apply in this order, and each step sees
 the state left by the steps before it:
 
-1. requests of both banks (they touch different lines, so their order does
-   not matter apart from the allocation order in `Allocation`_),
+1. requests of both banks, checked against the state at the start of the
+   step as the snoops of step 2 are, with a mark set only for a thread that is
+   still ACTIVE after both (bank 0 allocates first, as in `Allocation`_),
 2. snoops of both banks, decided against the same state,
 3. commands,
 4. fills and nacks.
@@ -690,9 +691,10 @@ thread leave in the order of their events. The order between the threads is
 free (the design lets them take turns when both have notifications waiting,
 thread 0 first after a reset), and a check must not depend on it.
 
-Each thread's notifications wait in a queue of 16. ``core_cmd_ready`` is
-low while either queue holds more than five, which leaves room for every
-command already accepted.
+Each thread's notifications wait in a queue of 16 and then in the two-entry
+output buffer of ``core_note``. ``core_cmd_ready`` is low in cycle n+1 when
+either thread's queue of 16 holds more than five in cycle n, not counting the
+output buffer. This leaves room for every command already accepted.
 
 Requests
 ========
@@ -758,8 +760,9 @@ integration notes*, section The core).
 Marks
 -----
 
-If t is still ACTIVE after the rules above and the request is transactional,
-t's R bit (load) or W bit (store) is set on (b, s, w).
+If t is still ACTIVE after the rules above have applied to the requests of
+both banks and the request is transactional, t's R bit (load) or W bit
+(store) is set on (b, s, w).
 
 Misses
 ------
@@ -821,8 +824,8 @@ thread aborts with cause conflict.
 The snoops of both banks are decided against the same state, and their
 effects then apply together. SNOOP_NACKS counts nack responses.
 PARITY_ERRORS counts snoop lookups whose set, in the state after the
-requests of the resolve cycle, holds a live way with bad parity, whatever
-its tag.
+requests of the resolve cycle, holds a way with bad parity and a bit of a
+thread that is ACTIVE after those requests, whatever its tag.
 
 From release 1.6 a snoop reads a way's stored tag only where the word can
 reach the decision. For a snoop of bank b to set s accepted in cycle c, the
@@ -892,7 +895,11 @@ issue. The order among them is free (the design takes them round robin by
 entry number). The store bit of the request is set when any waiter has its
 store bit. The transactional bit is set when any waiter has its
 transactional flag with its thread ACTIVE, and the timestamp is then that of
-the oldest such waiter at issue (thread 0 older on equal timestamps).
+the oldest such waiter (thread 0 older on equal timestamps). A request takes
+these fields when it enters the two-entry output buffer of ``l2_req``, from
+the state after the resolve cycle before, and keeps them while it waits for
+``l2_req_ready``. It enters the buffer two cycles before the pins when the
+buffer is empty, and earlier when it waits behind a stalled request.
 
 An entry that becomes ready to issue in resolve cycle X reaches the
 ``l2_req`` pins in cycle X+3 at the earliest. A miss accepted in cycle k can
@@ -916,8 +923,9 @@ A grant applies in its resolve cycle to the entry that it names.
 
 Fill notifications wait in a queue of six inside the block.
 ``l2_fill_ready`` falls before that queue can overflow, counting the fills
-already accepted and not yet queued. While ``core_fill_ready`` stays high,
-``l2_fill_ready`` stays high and one fill is taken per cycle.
+already accepted and not yet queued. From the fifth cycle of an unbroken run
+of ``core_fill_ready`` high, ``l2_fill_ready`` stays high and one fill is
+taken per cycle.
 
 Nacks and backoff
 -----------------
@@ -1005,11 +1013,12 @@ Merged misses of both threads
 -----------------------------
 
 A miss of one thread for a line that already has an entry in use joins it,
-whichever thread allocated it. From the next issue the request carries the
-store bit and the oldest transactional waiter's timestamp, as in `Issue`_.
-A grant completes the waiters as in `Grants`_, and a nack applies to every
-transactional waiter. A request that joins in the resolve cycle of a fill for
-its entry joins first, so it is completed or nacked with the other waiters.
+whichever thread allocated it. A request that enters the output buffer of
+``l2_req`` after the join carries the store bit and the oldest transactional
+waiter's timestamp, as in `Issue`_. A grant completes the waiters as in
+`Grants`_, and a nack applies to every transactional waiter. A request that
+joins in the resolve cycle of a fill for its entry joins first, so it is
+completed or nacked with the other waiters.
 An entry freed in a resolve cycle is free from the next one.
 
 Full MSHR
@@ -1094,9 +1103,9 @@ synchronized reset changes one to two ``clk_mesh`` periods after
 ``rst_mesh_n``, so it is first sampled at the 1st or the 2nd ``clk_fabric``
 edge after the pin changes, depending on the phase of the change against both
 clocks. The address phase checks see it two edges after that sample. An
-access is answered by the edge at which its address phase is sampled,
-counted on ``clk_fabric`` from the edge of ``rst_mesh_n`` with the first edge
-after it as the 1st:
+access that passes the other address phase checks is answered by the edge at
+which its address phase is sampled, counted on ``clk_fabric`` from the edge
+of ``rst_mesh_n`` with the first edge after it as the 1st:
 
 .. list-table::
    :header-rows: 1
@@ -1105,7 +1114,7 @@ after it as the 1st:
    * - Address phase sampled at
      - Response
    * - Before ``rst_mesh_n`` falls
-     - Normal. A read sampled at one of the last two edges before the fall, or a write at one of the last three, may still be waiting for the mesh side when the reset reaches the fabric side, and then ends with ERROR. A write at the last edge always does. One that ended OKAY may be undone by the reset.
+     - Normal. A read sampled at one of the last two edges before the fall, a write or a read one idle cycle after the previous access at one of the last three, and an access whose address phase falls in the last cycle of the previous access's data phase at one of the last four, may still be waiting for the mesh side when the reset reaches the fabric side, and then end with ERROR. A write or a read one idle cycle after the previous access always does at the last edge, and an access of the last kind at either of the last two. The previous access is the last one that waited for the mesh side, as in `Registers`_. With ``clk_mesh`` at 1066.7 MHz the windows of a read one idle cycle after the previous access and of an access of the last kind are each one edge shorter. An access that ended OKAY may be undone by the reset.
    * - The 1st and 2nd edge after the fall
      - ERROR after waiting, with no effect. The access is taken, but the mesh side is already in reset and never carries it out.
    * - The 3rd edge after the fall
@@ -1148,17 +1157,24 @@ address is not in the map, the access writes ID or STATUS, or the mesh
 domain is in reset (`Mesh reset`_). An access that gets ERROR changes
 nothing.
 
+The wait states of an access that passes the checks count from the last
+access before it that waited for the mesh side. Accesses refused in their
+address phase, IDLE and BUSY transfers and transfers ignored in a fabric
+reset are not counted.
+
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Access
      - Wait states (``clk_fabric`` cycles)
-   * - Read, with the bus idle before it
+   * - Read, two or more idle cycles after that access, or the first after a reset
      - 3 or 4
-   * - Write, with the bus idle before it
+   * - Read, one idle cycle after it
      - 4 or 5
-   * - Read or write whose address phase falls in the last cycle of the previous access's data phase
+   * - Write, one or more idle cycles after it, or the first after a reset
+     - 4 or 5
+   * - Read or write whose address phase falls in the last cycle of its data phase
      - 5 or 6
    * - ERROR from the address phase checks
      - 1, the first cycle of the two-cycle response
@@ -1168,10 +1184,12 @@ nothing.
      - 0
 
 A register write takes effect at a ``clk_mesh`` edge between its address
-phase and the end of its data phase. Its order against events of the same
-cycle is free. A counter event in the cycle of the counter's clear may be
-lost or counted, and a snoop or tag write near a CTRL write may see the old
-or the new value.
+phase and the end of its data phase. A read returns the registers as they
+stand at a ``clk_mesh`` edge in the same window. The order of either against
+events of the same cycle is free. A counter event in the cycle of the
+counter's clear may be lost or counted, and a snoop or tag write near a CTRL
+write may see the old or the new value. A counter or STATUS shows an event
+by the third cycle after its resolve cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1244,9 +1262,9 @@ or the new value.
      - [0] thread 0 ACTIVE, [1] thread 1 ACTIVE (0 when IDLE or DOOMED), [2] possible-cycle flag of thread 0, [3] possible-cycle flag of thread 1, [14:8] MSHR entries in use
 
 An RC register is a 16-bit counter in bits 15:0 that saturates at 0xFFFF. Any
-write clears it, whatever the write data. Two events of one counter in one
-cycle (one from each bank) both count. Unused bits read 0, and writes to them
-are ignored.
+write clears it, whatever the write data. A read leaves it unchanged. Two
+events of one counter in one cycle (one from each bank) both count. Unused
+bits read 0, and writes to them are ignored.
 
 An ABORTS counter counts a transaction once when it ends without committing:
 at an asynchronous abort of an ACTIVE thread, at an abort command to an
