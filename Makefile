@@ -22,7 +22,7 @@ export THREADS FLOW_HOME
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final gds handoff layout-image signoff ci ci-function ci-fix check check-func check-shift early equivalence timing FORCE
+.PHONY: synth floorplan place cts route final gds handoff layout-image signoff ci ci-function ci-fix ci-floorplan ci-selftest timing FORCE
 .PHONY: r12 r12-floorplan r12-place r12-cts r12-route r12-layout-image checks-r12
 
 synth: $(FLOW)/synth/$(TOP).v
@@ -39,8 +39,8 @@ r12-place: $(R12)/6_detail_place.odb
 r12-cts: $(R12)/8_cts_repair.odb
 r12-route: $(R12)/10_detail_route.odb
 r12-layout-image: $(R12)/layout.png
-ci: ci-function ci-fix place check early equivalence
-	$(MAKE) --no-print-directory check-floorplan check-selftest check-spares-selftest check-pins-selftest check-clock-selftest mutant-proof mutant-proof-selftest
+ci: ci-function gate-bench gate-bench-selftest gate-mutant-proof gate-check placed-check-selftest gate-early gate-equivalence \
+    ci-floorplan ci-selftest
 
 # content stamps: a stage runs again only when the bytes of its inputs or its settings change
 define stamp
@@ -286,6 +286,34 @@ CHECK_SPEF_typical := $(HANDOFF)/base/work/$(TOP)_typical.spef
 CHECK_SPEF_fast := $(HANDOFF)/base/$(TOP)_fast.spef
 handoff_spefs = CHECK_SPEF_slow=$(HANDOFF)/$(1)/$(TOP)_slow.spef CHECK_SPEF_typical=$(HANDOFF)/$(1)/work/$(TOP)_typical.spef \
     CHECK_SPEF_fast=$(HANDOFF)/$(1)/$(TOP)_fast.spef
+
+# checks of a globally placed design, its early sign-off and the equivalence of its netlist with the RTL
+# arguments: target prefix, layout folder, synthesis folder, functional SDC, outline aspect, starting utilization,
+# sign-off configuration, RTL
+define placed_checks
+.PHONY: $(1)check $(1)check-func $(1)check-shift $(1)early $(1)equivalence
+$(1)check: $(1)check-func $(1)check-shift
+
+$(1)check-func $(1)check-shift: $(1)check-%: $(2)/5_global_place.odb
+	SDC=$$(if $$(filter func,$$*),$(4),$(SHIFT_SDC)) MODE=$$* SYNCHRONIZERS=$(3)/synchronizers.txt ASPECT=$(5) UTILIZATION=$(6) \
+	    IN=$$< $(LAYOUT) flow/check_placed.tcl > $(2)/check_$$*.log 2>&1 || { grep FAIL $(2)/check_$$*.log | head -20; exit 1; }
+	tail -2 $(2)/check_$$*.log
+
+$(1)early: $(2)/5_global_place.odb
+	signoff run signoff/$(7).toml -j $(THREADS) --early $(2)/5_global_place.def --out build/signoff_early_$(7)
+
+$(2)/5_global_place.v: $(2)/5_global_place.odb flow/write_netlist.tcl
+	IN=$$< NETLIST=$$@ FUNCTIONAL_NETLIST=$(2)/5_global_place_functional.v SDC=$(4) \
+	    $(LAYOUT) flow/write_netlist.tcl > $(2)/5_global_place_netlist.log 2>&1
+
+$(1)equivalence: $(2)/5_global_place.v
+	$(EQUIVALENCE) $(2)/equivalence $(TOP) $(2)/5_global_place_functional.v $(3)/stages \
+	    "MSHR_ENTRIES=$(MSHR_ENTRIES)" $(8) > $(2)/equivalence.log 2>&1 || { tail -20 $(2)/equivalence.log; exit 1; }
+	tail -3 $(2)/equivalence.log
+endef
+
+$(eval $(call placed_checks,,$(FLOW),$(FLOW)/synth,$(FUNC_SDC),$(ASPECT),$(UTILIZATION),$(TOP),$(SNAPSHOT)))
+
 -include scripts/checks.mk
 -include scripts/clock_checks.mk
 -include scripts/correlation.mk
@@ -399,32 +427,21 @@ risk-paths: $(RISK_LAYOUT) $(RISK_SPEF) flow/report_risk_paths.tcl
 	IN=$(RISK_LAYOUT) SPEF=$(RISK_SPEF) SDC=$(FUNC_SDC) $(LAYOUT) flow/report_risk_paths.tcl > $(RISK_REPORT) 2>&1
 	sed -n '/^worst slack/,/^$$/p;/^risk /,/^$$/p' $(RISK_REPORT)
 
-# bench, coverage and mutants on the RTL
-ci-function:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+# CI takes release 1.6: its bench, coverage and mutants, the floorplan and scan targets on its placement, and the
+# self-tests of the project's checks
+ci-function: gate-sources
+	signoff run signoff/$(TOP)_r16.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# The placed utilization's bar is for the final layout, which CI does not build.
+ci-floorplan: gate-place
+	$(MAKE) --no-print-directory $(GATE_FLOORPLAN) CHECK_PLACED_DEF=$(GATE_BASE)/6_detail_place.def CHECK_FLOORPLAN_PLACED=none \
+	    CHECKS=build/checks_ci
+
+ci-selftest:
+	$(MAKE) --no-print-directory check-selftest check-spares-selftest check-pins-selftest check-clock-selftest
 
 # the fixed configurations' bench on the patched RTL, and its saturated backoff run on both RTLs
 ci-fix: fix-bench-selftest
 	signoff run signoff/$(TOP)_fix.toml -j $(THREADS) --only lock,design,bench --out build/signoff_ci_fix
-
-# checks of the globally placed design
-check: check-func check-shift
-
-check-func check-shift: check-%: $(FLOW)/5_global_place.odb
-	SDC=constraints/cdu_$*.sdc MODE=$* SYNCHRONIZERS=$(FLOW)/synth/synchronizers.txt ASPECT=$(ASPECT) UTILIZATION=$(UTILIZATION) \
-	    IN=$< $(LAYOUT) flow/check_placed.tcl > $(FLOW)/check_$*.log 2>&1 || { grep FAIL $(FLOW)/check_$*.log | head -20; exit 1; }
-	tail -2 $(FLOW)/check_$*.log
-
-early: $(FLOW)/5_global_place.odb
-	signoff run signoff/cdu.toml -j $(THREADS) --early $(FLOW)/5_global_place.def
-
-$(FLOW)/5_global_place.v: $(FLOW)/5_global_place.odb flow/write_netlist.tcl
-	IN=$< NETLIST=$@ FUNCTIONAL_NETLIST=$(FLOW)/5_global_place_functional.v SDC=$(FUNC_SDC) \
-	    $(LAYOUT) flow/write_netlist.tcl > $(FLOW)/5_global_place_netlist.log 2>&1
-
-equivalence: $(FLOW)/5_global_place.v
-	$(EQUIVALENCE) $(FLOW)/equivalence $(TOP) $(FLOW)/5_global_place_functional.v $(FLOW)/synth/stages \
-	    "MSHR_ENTRIES=$(MSHR_ENTRIES)" $(SNAPSHOT) > $(FLOW)/equivalence.log 2>&1 || { tail -20 $(FLOW)/equivalence.log; exit 1; }
-	tail -3 $(FLOW)/equivalence.log
 
 FORCE:

@@ -1,6 +1,8 @@
 # release 1.6's testbench on the gated RTL, with the read clock counter bound in
 GATE_TB := $(addprefix $(GATE_SRC)/,$(FIX_TB_SOURCES)) gate/read_count.sv
-GATE_BENCH = $(MAKE) --no-print-directory -f tb/tb.mk TB_THREADS=4 TB_FILES="$(GATE_TB)"
+# The model's largest generated files take minutes each at the compiler's default optimization, and every run is
+# short, so the bench is built at -O0. The settings reach the model's makefile through MAKEFLAGS.
+GATE_BENCH = $(MAKE) --no-print-directory -f tb/tb.mk TB_THREADS=4 TB_FILES="$(GATE_TB)" OPT_FAST=-O0 OPT_GLOBAL=-O0
 GATE_PERIOD = $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("$(GATE_DESIGN)"))["clocks"] if c["port"] == "clk_mesh"][0])')
 GATE_PLUSARGS = { python3 -c 'import json; print("\n".join(json.load(open("$(GATE_DESIGN)"))["bench"]["plusargs"]))'; \
     printf '%s\n' +test=reset_table +test=revive +test=parity_flag +test=read_count; } | awk '!seen[$$0]++'
@@ -65,3 +67,13 @@ endef
 $(foreach mutant,$(GATE_MUTANTS),$(eval $(call gate_mutant,$(mutant))))
 
 gate-bench-selftest: $(addprefix gate-selftest-,$(GATE_MUTANTS))
+
+# The two mutants that no case can kill are proved on release 1.6's MSHR. The proofs name their sources from the
+# repository's top, so they run in a folder that holds the gated RTL beside copies of the proof files.
+GATE_PROOF := $(GATE)/proof
+.PHONY: gate-mutant-proof
+
+gate-mutant-proof: $(GATE_SRC)/ready
+	rm -rf $(GATE_PROOF) && mkdir -p $(GATE_PROOF)
+	cp -r $(GATE_SRC)/rtl tb tools tests $(GATE_PROOF)
+	$(MAKE) --no-print-directory -C $(GATE_PROOF) -f tb/proofs.mk PROOF_DIR=build/proofs mutant-proof mutant-proof-selftest

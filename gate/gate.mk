@@ -144,6 +144,23 @@ $(eval $(call band_tracks,$(GATE),eco,$(GATE_ECO)/4_repair.odb))
 # which gives 64.4%.
 GATE_START_UTILIZATION := 57.7
 GATE_PLACED_UTILIZATION := 64.4
+GATE_ASPECT := $(shell echo $(OUTLINE_GATE) | awk '{ printf "%.4f", $$1 / $$2 }')
+$(eval $(call placed_checks,gate-,$(GATE_BASE),$(GATE_SYNTH),$(GRADE_FUNC_SDC),$(GATE_ASPECT),$(GATE_START_UTILIZATION),$(TOP)_r16,$(GATE_RTL)))
+
+# the placed design's check on release 1.6's placement with the wrong outline, a far lower start and clocks alone
+PLACED_SELFTEST := build/checks/selftest/placed.log
+PLACED_SELFTEST_FAULTS := 'get_ports core_no_such_port matches nothing' 'finds unconstrained endpoints' \
+    'outline is 6.64 to 1' 'is far above the 40% start'
+.PHONY: placed-check-selftest
+placed-check-selftest: $(GATE_BASE)/5_global_place.odb
+	@mkdir -p $(dir $(PLACED_SELFTEST))
+	@if SDC=tests/cases/placed_bad.sdc MODE=func SYNCHRONIZERS=$(GATE_SYNTH)/synchronizers.txt ASPECT=6 UTILIZATION=40 \
+	    IN=$< $(LAYOUT) flow/check_placed.tcl > $(PLACED_SELFTEST) 2>&1; then echo "FAIL: the placed check passed its bad input"; exit 1; fi
+	@for line in $(PLACED_SELFTEST_FAULTS); do \
+	    grep -q -F -- "$$line" $(PLACED_SELFTEST) || { echo "FAIL: the placed check did not report '$$line'"; exit 1; }; \
+	done
+	@echo "selftest: the placed check failed on its bad input"
+
 GATE_CONFIGS := $(TOP)_r16 $(TOP)_eco_r16 $(TOP)_r16_5600 $(TOP)_eco_r16_5600
 GATE_FLOORPLAN = check-floorplan CHECK_SYNTH_NETLIST=$(GATE_SYNTH)/$(TOP).v CHECK_SYNCHRONIZERS=$(GATE_SYNTH)/synchronizers.txt \
     CHECK_FLOORPLAN_OUTLINE='$(OUTLINE_GATE)' CHECK_FLOORPLAN_START=$(GATE_START_UTILIZATION) CHECK_FLOORPLAN_PLACED=$(GATE_PLACED_UTILIZATION)

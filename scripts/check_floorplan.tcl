@@ -31,7 +31,11 @@ if {[info exists target(outline)]} {
         fail "FLOORPLAN_OUTLINE '%s' is not a width and a height in um" $target(outline)
         finish
     }
-    foreach {name value} [list FLOORPLAN_START $target(utilization) FLOORPLAN_PLACED $target(placed_utilization)] {
+    set bars [list FLOORPLAN_START $target(utilization)]
+    if {[info exists target(placed_utilization)]} {
+        lappend bars FLOORPLAN_PLACED $target(placed_utilization)
+    }
+    foreach {name value} $bars {
         if {![string is double -strict $value]} {
             fail "%s '%s' is not a utilization in percent" $name $value
             finish
@@ -119,6 +123,8 @@ if {abs($start_utilization - $target(utilization)) > $target(utilization_toleran
 if {[info exists target(placed_utilization)]
     && abs($placed_utilization - $target(placed_utilization)) > $target(placed_utilization_tolerance)} {
     fail "placed utilization %.2f%% is not %.1f%%" $placed_utilization $target(placed_utilization)
+} elseif {[info exists target(outline)] && ![info exists target(placed_utilization)]} {
+    report "placed utilization not held: FLOORPLAN_PLACED is none"
 }
 if {$unplaced} {
     fail "%d instances are not placed" $unplaced

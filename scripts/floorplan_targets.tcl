@@ -11,6 +11,10 @@ if {[info exists ::env(FLOORPLAN_OUTLINE)] && $::env(FLOORPLAN_OUTLINE) ne ""} {
     set target(utilization) [lindex [array get ::env FLOORPLAN_START] 1]
     set target(placed_utilization) [lindex [array get ::env FLOORPLAN_PLACED] 1]
     set target(placed_utilization_tolerance) 2.0
+    # A placement has not yet grown by the clock tree and the repairs, so only the starting figure is held there.
+    if {$target(placed_utilization) eq "none"} {
+        unset target(placed_utilization)
+    }
 }
 
 # macros
