@@ -39,7 +39,7 @@ r12-place: $(R12)/6_detail_place.odb
 r12-cts: $(R12)/8_cts_repair.odb
 r12-route: $(R12)/10_detail_route.odb
 r12-layout-image: $(R12)/layout.png
-ci: ci-function gate-bench gate-bench-selftest gate-mutant-proof gate-check placed-check-selftest gate-early gate-equivalence \
+ci: ci-function gate-early gate-bench-selftest gate-mutant-proof gate-bench gate-check placed-check-selftest gate-equivalence \
     ci-floorplan ci-selftest
 
 # content stamps: a stage runs again only when the bytes of its inputs or its settings change

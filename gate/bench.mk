@@ -67,6 +67,7 @@ endef
 $(foreach mutant,$(GATE_MUTANTS),$(eval $(call gate_mutant,$(mutant))))
 
 gate-bench-selftest: $(addprefix gate-selftest-,$(GATE_MUTANTS))
+	@echo "selftest: each read gate mutant failed its case"
 
 # The two mutants that no case can kill are proved on release 1.6's MSHR. The proofs name their sources from the
 # repository's top, so they run in a folder that holds the gated RTL beside copies of the proof files.
