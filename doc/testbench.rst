@@ -182,8 +182,8 @@ Mutant proofs
 ``make mutant-proof-selftest`` runs each proof on a bad input from
 ``tests/cases/``, where it must end in a difference. Both targets are defined
 in ``tb/proofs.mk`` and take about 2 minutes together. A proof that ends
-without an answer or by a time-out fails. The proofs are not part of
-``make ci``.
+without an answer or by a time-out fails. ``make gate-mutant-proof`` runs
+both targets on release 1.6's MSHR, and is part of ``make ci``.
 
 The proofs of the SBY flow replace the three clock gates of each entry by
 load enables. With ``scan_en`` held at 0 a latch-based gate passes an edge

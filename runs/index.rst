@@ -414,6 +414,15 @@ that stock blocks do not have, and area is the standard-cell area.
      - 0
      - 9,203
      - :doc:`release_1_6`
+   * - CI dry run, release 1.6 placement (``cdu_r16``), commit 0a8604d
+     - global placement, early sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8,672
+     - :doc:`ci_release_1_6`
 
 The setup and hold of runs 6, 10, 11, the freeze, the rebuilt base, the floorplan revision, the releases and release 1.3's builds are sign-off's, as are release 1.4's, 1.5's and 1.6's whole sign-offs; the others are the
 flow's. Area in the flow's rows counts every placed cell with hold and clock
