@@ -106,6 +106,18 @@ first among CI's targets. The early sign-off still waits for synthesis and
 placement, and the run was 8 s shorter. Both runs gave the figures in the
 table above.
 
+Whole sign-off
+--------------
+
+A whole sign-off of release 1.6 (``make -j3 signoff``, without
+``--record``) ran at 0a8604d in a build folder that started empty on this
+machine. It ended in SIGNOFF PASS for ``cdu_r16``, ``cdu_eco_r16``,
+``cdu_r16_5600``, ``cdu_eco_r16_5600`` and ``cdu_metal_r16``, every project
+check passing (the gated bench at ``-O0`` and the floorplan check with its
+placed bar among them), exit 0, in 148 minutes. The base, revision and
+qualification DEFs equal release 1.6's (6763f344..., 19b55605...,
+b8b21412...), so release 1.6's recorded figures stand.
+
 Not in CI
 ---------
 
