@@ -898,7 +898,7 @@ transactional flag with its thread ACTIVE, and the timestamp is then that of
 the oldest such waiter (thread 0 older on equal timestamps). A request takes
 these fields when it enters the two-entry output buffer of ``l2_req``, from
 the state after the resolve cycle before, and keeps them while it waits for
-``l2_req_ready``. It enters the buffer two cycles before the pins when the
+``l2_req_ready``. It enters the buffer in the cycle before the pins when the
 buffer is empty, and earlier when it waits behind a stalled request.
 
 An entry that becomes ready to issue in resolve cycle X reaches the
